@@ -4,7 +4,8 @@
 # Usage: scripts/scan_flush.sh LEVEL [DESIGN [PARTITION]]
 # LEVEL is sort_network or placid_rip. DESIGN is the level's netlist (.v) or database (.odb), by default
 # build/LEVEL/place.odb. At placid_rip, PARTITION is sort_network's, by default build/sort_network/place.odb.
-# The chain lengths come from build/LEVEL/scan_chains.rpt, or from the file named by SCAN_CHAIN_REPORT.
+# The chains' shift depths in clocks come from build/LEVEL/scan_chains.rpt, or from the file named by
+# SCAN_CHAIN_REPORT.
 
 set -u
 
@@ -47,11 +48,11 @@ fi
 lengths=()
 while read -r index length; do
   lengths[$index]=$length
-done < <(sed -n 's/^chain \([0-9]*\) length \([0-9]*\) .*/\1 \2/p' "$report")
+done < <(sed -n 's/^chain \([0-9]*\) length [0-9]* shift \([0-9]*\) .*/\1 \2/p' "$report")
 if [ ${#lengths[@]} -ne $chains ]; then
   finish "FAIL, $report lists ${#lengths[@]} chains, $level has $chains" 1
 fi
-echo "scan_flush: $level, chain lengths from $report: ${lengths[*]}"
+echo "scan_flush: $level, shift depths in clocks from $report: ${lengths[*]}"
 
 # Write a netlist from a database, without cells that have no signal pins and bond pads
 netlist_of() {

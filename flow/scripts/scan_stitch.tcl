@@ -121,13 +121,55 @@ proc flop_domain {inst} {
 }
 set flop_domains {}
 
-proc avoid_last {inst} {
+# A synchronizer's first stage, which must be followed on its chain by its own second stage
+proc first_stage {inst} {
   foreach pattern $::env(SCAN_AVOID_LAST) {
     if {[string match $pattern [$inst getName]]} {
       return 1
     }
   }
   return 0
+}
+
+# Scan flop that a flop's Q drives on its D pin, or none
+proc d_load {inst} {
+  global scan_master
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] getMaster] eq $scan_master} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A falling-edge flop: its clock passes an odd number of inverters from the last cell that is
+# neither a buffer nor an inverter
+proc falling_edge {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$inversions % 2}]
 }
 
 proc new_cell {master name near} {
@@ -147,8 +189,11 @@ foreach inst [$block getInsts] {
   dict lappend domains [flop_domain $inst] $inst
 }
 
-# Order each domain in bands, left to right and back, and join the domains
+# Order each domain in bands, left to right and back, and join the domains. The falling-edge flops
+# of a domain stay together where the first of them falls, between rising-edge flops of their own
+# branch: each such group then shifts in the same clock as the flop before it, and needs no lockup.
 set ordered {}
+set falling {}
 foreach domain [lsort [dict keys $domains]] {
   puts "domain $domain: [llength [dict get $domains $domain]] flops"
   set keyed {}
@@ -158,20 +203,61 @@ foreach domain [lsort [dict keys $domains]] {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along $inst]
   }
+  set rising {}
+  set group {}
+  set group_at -1
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+    set inst [lindex $item 2]
+    if {[falling_edge $inst]} {
+      dict set falling $inst 1
+      if {$group_at < 0} {
+        set group_at [llength $rising]
+      }
+      lappend group $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  if {$group_at == 0 && [llength $rising] > 0} {
+    set group_at 1
+  }
+  lappend ordered {*}[linsert $rising $group_at {*}$group]
+}
+puts "falling-edge flops: [dict size $falling]"
+
+# A synchronizer's first stage is followed at once by its second stage, so that the first stage
+# drives nothing else in shift mode
+set partners {}
+foreach inst $ordered {
+  if {[first_stage $inst] && [set second [d_load $inst]] ne "" && [flop_domain $second] eq [flop_domain $inst]} {
+    dict set partners $inst $second
   }
 }
+set seconds [dict values $partners]
+set paired {}
+foreach inst $ordered {
+  if {$inst in $seconds} {
+    continue
+  }
+  lappend paired $inst
+  if {[dict exists $partners $inst]} {
+    lappend paired [dict get $partners $inst]
+  }
+}
+set ordered $paired
+puts "synchronizer first stages followed by their second: [dict size $partners]"
 
 # Share the flops so that every chain, a partition segment included, has the same length
 set segments [lrepeat $chain_count 0]
+set segment_shifts {}
 set partition ""
 if {[info exists ::env(SCAN_PARTITION)] && $::env(SCAN_PARTITION) ne ""} {
   set partition [find_macro $::env(SCAN_PARTITION)]
   set file [open $::env(SCAN_PARTITION_REPORT)]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^chain (\d+) length (\d+)} $line match index length]} {
+    if {[regexp {^chain (\d+) length (\d+) shift (\d+)} $line match index length shift]} {
       lset segments $index $length
+      dict set segment_shifts $index $shift
     }
   }
   close $file
@@ -182,20 +268,59 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set share [expr {($total * ($c + 1)) / $chain_count - ($total * $c) / $chain_count}]
   lappend lengths [expr {$share - [lindex $segments $c]}]
 }
-puts "stitching [llength $ordered] flops and [tcl::mathop::+ {*}$segments] partition flops into $chain_count chains"
+
+# A chain that starts at a pad or port starts on the rising-edge flop nearest it, so that the scan
+# input reaches its first flop within the functional mode's input budget too
+set heads {}
+for {set c 0} {$c < $chain_count} {incr c} {
+  if {[lindex $segments $c] > 0} {
+    continue
+  }
+  set scan_input [lindex $::env(SCAN_IN) $c]
+  if {[set bterm [$block findBTerm $scan_input]] ne "NULL"} {
+    set box [$bterm getBBox]
+  } elseif {[set iterm [$block findITerm $scan_input]] ne "NULL"} {
+    set box [[$iterm getInst] getBBox]
+  } else {
+    error "no scan input at $scan_input"
+  }
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach inst $ordered {
+    if {[dict exists $falling $inst] || [first_stage $inst] || $inst in $seconds || $inst in [dict values $heads]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set heads $c $best
+  lset lengths $c [expr {[lindex $lengths $c] - 1}]
+  set at [lsearch -exact $ordered $best]
+  set ordered [lreplace $ordered $at $at]
+  puts "chain $c starts at [$best getName], [format %.0f [dbu_to_um $best_distance]] um from its scan input"
+}
+puts "stitching [llength $ordered] flops, [dict size $heads] chain heads and [tcl::mathop::+ {*}$segments] partition flops into $chain_count chains"
 
 set report [open $::env(LEVEL_DIR)/scan_chains.rpt w]
 set lockups 0
 set first 0
+set boundary 0
 for {set c 0} {$c < $chain_count} {incr c} {
-  set chain [lrange $ordered $first [expr {$first + [lindex $lengths $c] - 1}]]
-  incr first [lindex $lengths $c]
-
-  # Keep a synchronizer's first stage off the chain's end
-  set last [expr {[llength $chain] - 1}]
-  for {set i $last} {$i >= 0 && [avoid_last [lindex $chain $i]]} {incr i -1} {}
-  if {$i < $last && $i >= 0} {
-    set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+  # Cut the ordered flops at the chain's share, and never between a first stage and its second
+  incr boundary [lindex $lengths $c]
+  set last [expr {$c == $chain_count - 1 ? [llength $ordered] : $boundary}]
+  if {$last > $first && $last < [llength $ordered] && [dict exists $partners [lindex $ordered [expr {$last - 1}]]]} {
+    incr last
+  }
+  set chain [lrange $ordered $first [expr {$last - 1}]]
+  set first $last
+  if {[dict exists $heads $c]} {
+    set chain [linsert $chain 0 [dict get $heads $c]]
   }
 
   set net [chain_start [lindex $::env(SCAN_IN) $c]]
@@ -232,9 +357,20 @@ for {set c 0} {$c < $chain_count} {incr c} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $end
 
+  # Shift depth in clocks: a falling-edge flop after a rising-edge one takes the bit in the same clock
   set length [expr {[llength $chain] + [lindex $segments $c]}]
-  puts $report [format "chain %d length %d flops %d partition %d lockups %d first %s last %s" \
-    $c $length [llength $chain] [lindex $segments $c] $domain_changes \
+  set shift [expr {[dict exists $segment_shifts $c] ? [dict get $segment_shifts $c] : [lindex $segments $c]}]
+  set previous_falling 0
+  foreach inst $chain {
+    set is_falling [dict exists $falling $inst]
+    if {!$is_falling || $previous_falling} {
+      incr shift
+    }
+    set previous_falling $is_falling
+  }
+  puts $report [format "chain %d length %d shift %d flops %d partition %d falling %d lockups %d first %s last %s" \
+    $c $length $shift [llength $chain] [lindex $segments $c] \
+    [llength [lmap inst $chain {expr {[dict exists $falling $inst] ? $inst : [continue]}}]] $domain_changes \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $report

@@ -29,12 +29,12 @@ set data [[$head findITerm SCD] getNet]
 [$head findITerm RESET_B] connect $data
 puts "tied the reset of [$head getName] to [$data getName]"
 
-# Count chain 0 one flop long in the report
+# Count chain 0 one clock deeper in the report
 set report [open $::env(BROKEN_REPORT) w]
 foreach line $lines {
-  if {[regexp {^chain 0 length (\d+)} $line match length]} {
-    regsub {length \d+} $line "length [expr {$length + 1}]" line
-    puts "counted chain 0 as [expr {$length + 1}] flops"
+  if {[regexp {^chain 0 length \d+ shift (\d+)} $line match shift]} {
+    regsub {shift \d+} $line "shift [expr {$shift + 1}]" line
+    puts "counted chain 0 as [expr {$shift + 1}] clocks deep"
   }
   puts $report $line
 }
