@@ -13,6 +13,8 @@ set_timing_derate -late 1.05
 # Mode pins
 # Hold test_mode high, so that every domain shifts on clk_core through its test clock mux and no soft reset fires.
 set_case_analysis 1 [get_ports test_mode]
+# Hold rst_n high, because the tester holds it so while shifting and test_mode passes it around every reset synchronizer.
+set_case_analysis 1 [get_ports rst_n]
 
 # Board drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -30,8 +32,8 @@ set_output_delay -clock clk_core -max 10.0 [get_ports {pix_data* pix_line_valid 
 set_output_delay -clock clk_core -min 0.0 [get_ports {pix_data* pix_line_valid vec_ready spi_miso}]
 
 # Asynchronous inputs
-set asynchronous_inputs [get_ports {rst_n sos index interlock spi_cs_n}]
-# Bound these as plain delays from the pad, because they change at any time and the reset passes its synchronizers straight in test mode.
+set asynchronous_inputs [get_ports {sos index interlock spi_cs_n}]
+# Bound these as plain delays from the pad, because they change at any time and reach only synchronizers and asynchronous clears.
 set_max_delay 8.0 -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 

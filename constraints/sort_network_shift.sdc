@@ -12,6 +12,8 @@ set_timing_derate -late 1.05
 # Mode pins
 # Hold test_mode high as the chip does while it shifts.
 set_case_analysis 1 [get_ports test_mode]
+# Hold rst_n high as the chip does while it shifts, since the tester holds the chip's reset high and test_mode passes it through.
+set_case_analysis 1 [get_ports rst_n]
 
 # Drive and load of the chip around the partition
 # Leave the driver out while the flow writes the timing views, since write_timing_model would count it into every arc.
@@ -28,7 +30,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Ports, against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set inputs [get_ports {rst_n in_valid in_last in_record* scan_in* scan_en}]
+set inputs [get_ports {in_valid in_last in_record* scan_in* scan_en}]
 set_input_delay {*}$outside -max 2.5 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set outputs [get_ports {out_valid out_run_last out_line_last out_record* scan_out*}]
