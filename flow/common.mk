@@ -101,6 +101,9 @@ export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME)_shift.sdc
 export DIODE_CELL = sg13g2_antennanp A
 export GLOBAL_ROUTE_REPAIR = 1
 export MAX_WIRE_LENGTH = 500
+# Margins on the global routes, since the extracted SRAM output nets came out 40% above them
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 40
 export ANTENNA_MARGIN = 10
 export ANTENNA_ROUNDS = 3
 export DETAILED_ROUTE_ITERATIONS = 64

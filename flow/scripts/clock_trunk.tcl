@@ -399,6 +399,40 @@ puts "trunk and spines: [llength $trunk_cells] buffers, [llength $tap_records] t
 proc finish_clock_trunk {} {
   global srams trunk_nets block tap_records forward_pins
 
+  # Split any tree net with more loads than the kit's fanout limit, which the tool's tree roots
+  # under the taps reach, into groups of nearby loads behind a buffer each
+  set splits 0
+  set pending [lmap record $tap_records {lindex $record 1}]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+      set output [[$iterm getInst] findITerm X]
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+    if {[llength $loads] <= $::env(CLOCK_MAX_FANOUT)} {
+      continue
+    }
+    set loads [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_point $iterm] 0] $iterm}]]
+    set size [expr {int(ceil([llength $loads] / double(int(ceil([llength $loads] / double($::env(CLOCK_MAX_FANOUT)))))))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lmap item [lrange $loads $first [expr {$first + $size - 1}]] {lindex $item 1}]
+      set pins {}
+      foreach iterm $group {
+        lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      lassign [pin_point [lindex $group 0]] x y
+      insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -net [$net getName] -load_pins $pins \
+        -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name clock_split_$splits \
+        -net_name clock_split_$splits
+      incr splits
+    }
+    puts "clock net [$net getName]: [llength $loads] loads split behind [expr {int(ceil([llength $loads] / double($size)))}] buffers"
+  }
+
   # Leaf buffers of the core clock's taps, by the nets that drive them
   set leaf_inputs {}
   set pending [lmap record $tap_records {lindex $record 1}]
@@ -424,7 +458,19 @@ proc finish_clock_trunk {} {
     }
   }
   foreach iterm $srams {
-    set candidates $leaf_inputs
+    # Only leaf buffers that reach the pin's side of its SRAM without running round it
+    lassign [placeable {*}[pin_point $iterm]] x y
+    set candidates {}
+    foreach candidate $leaf_inputs {
+      lassign [lindex $candidate 0] cx cy
+      if {([segment_clear $cx $cy $cx $y] && [segment_clear $cx $y $x $y]) || \
+          ([segment_clear $cx $cy $x $cy] && [segment_clear $x $cy $x $y])} {
+        lappend candidates $candidate
+      }
+    }
+    if {[llength $candidates] == 0} {
+      set candidates $leaf_inputs
+    }
     while {1} {
       set net [nearest [pin_point $iterm] $candidates]
       if {[llength [$net getITerms]] <= $::env(CLOCK_MAX_FANOUT)} {

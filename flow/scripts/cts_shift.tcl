@@ -1,4 +1,4 @@
-# Scan shift repair after the clock tree
+# Scan shift repair after the clock tree and after global routing
 
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -9,7 +9,7 @@ estimate_parasitics -placement
 repair_design -verbose
 
 # Repair hold in shift mode, where every domain runs on the core clock through its test clock mux.
-# The functional mode's repair later keeps these cells, since it runs without buffer removal.
+# The run after global routing repairs what the functional setup repair there took back.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
   -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_connect
@@ -18,13 +18,14 @@ check_placement -verbose
 
 # Report the shift mode
 estimate_parasitics -placement
-set report [open $::env(LEVEL_DIR)/cts_shift_timing.rpt w]
+set report_file $::env(LEVEL_DIR)/[file rootname [file tail $stage_output]]_timing.rpt
+set report [open $report_file w]
 foreach corner $::env(CORNERS) {
   report_line $report setup_wns_${corner}_ns [format %.3f [worst_slack -max -corner $corner]]
   report_line $report hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]]
 }
 close $report
-puts [exec cat $::env(LEVEL_DIR)/cts_shift_timing.rpt]
+puts [exec cat $report_file]
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 

@@ -21,6 +21,7 @@ foreach port [get_ports -quiet $::env(OUTPUT_HOLD_PORTS)] {
       break
     }
   }
+  set kept {}
   for {set round 0} {$round < 20 && [set slack [get_property $port slack_min]] < $::env(HOLD_SLACK_MARGIN)} {incr round} {
     set cell [expr {$::env(HOLD_SLACK_MARGIN) - $slack > $long_step ? $long_cell : $short_cell}]
     set net [$pad_input getNet]
@@ -31,13 +32,18 @@ foreach port [get_ports -quiet $::env(OUTPUT_HOLD_PORTS)] {
       -load_pins [get_pins [$pad getName]/$::env(OUTPUT_PAD_PIN)] \
       -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name $cell_name -net_name ${cell_name}_net
     global_connect
-    set_dont_touch [get_cells $cell_name]
-    set_dont_touch [get_nets ${cell_name}_net]
+
+    # The new cell drives the pad; insert_buffer numbers its names
+    set net [$pad_input getNet]
+    lappend kept $net [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
     estimate_parasitics -placement
     if {$cell eq $long_cell} {
       set long_step [expr {max($long_step, [get_property $port slack_min] - $slack)}]
     }
     incr added
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
   puts [format "output %-16s hold slack %.3f ns" $name [get_property $port slack_min]]
 }
