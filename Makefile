@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/Makefile.inc
 
-.PHONY: scan-flush-sort_network scan-flush-placid_rip four-state clock-report flat-timing test-own-checks picture ci lint unit bench model check-model function function-sort_network function-placid_rip \
+.PHONY: scan-flush-sort_network scan-flush-placid_rip four-state clock-report flat-timing utilization test-own-checks picture ci lint unit bench model check-model function function-sort_network function-placid_rip \
   early early-sort_network early-placid_rip place tools
 
 # Check that the installed tools are there
@@ -101,5 +101,9 @@ clock-report:
 flat-timing:
 	scripts/flat_timing.sh
 
+utilization:
+	UTIL_TOP=$(OWN_TOP) UTIL_PARTITION=$(OWN_PARTITION) UTIL_STAGE_NAME=$(basename $(notdir $(OWN_TOP))) \
+	  openroad -no_init -no_splash -exit scripts/utilization.tcl
+
 test-own-checks:
-	@set -e; for check in four_state scan_flush clock_report flat_timing; do tests/cases/$$check/run.sh; done
+	@set -e; for check in four_state scan_flush clock_report flat_timing utilization; do tests/cases/$$check/run.sh; done
