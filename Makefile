@@ -124,14 +124,44 @@ own-checks:
 	done; \
 	exit $$status
 
-# Every level from a clean checkout to GDS, a trial router session on the top, then signoff and the own
-# checks. The image-inversion ECO joins SIGNOFF_LEVELS and the targets once its level exists.
-SIGNOFF_LEVELS = sort_network placid_rip
-signoff: views route-trial-database
-	@rm -f $(BUILD_DIR)/signoff.failed
-	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || touch $(BUILD_DIR)/signoff.failed; \
-	done
-	@$(MAKE) --no-print-directory route-trial || touch $(BUILD_DIR)/signoff.failed
-	@$(MAKE) --no-print-directory own-checks || touch $(BUILD_DIR)/signoff.failed
-	@test ! -e $(BUILD_DIR)/signoff.failed
+# Every level from a clean checkout to GDS, the late change included, a trial router session on the top, then
+# signoff and the own checks on the three final databases. Independent steps may run side by side (make -j3).
+# Each step runs, a failure is recorded, and the target fails at the end if any step failed. SIGNOFF_FLAGS
+# passes flags to every level's signoff run, such as --release.
+SIGNOFF_LEVELS = sort_network placid_rip placid_rip_eco
+SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED = $(BUILD_DIR)/signoff.failed
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(2) || touch $(SIGNOFF_FAILED)
+
+signoff:
+	@rm -f $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory signoff-steps || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED) || { echo "make signoff: FAIL, a step above failed"; exit 1; }
+	@echo "make signoff: PASS, $(SIGNOFF_LEVELS) signed off and every own check passed"
+
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks
+
+signoff-sort_network: views-sort_network gds-sort_network
+	@$(call signoff_level,sort_network)
+
+signoff-placid_rip: views gds-placid_rip
+	@$(call signoff_level,placid_rip)
+
+# The late change starts once the top's final database and the partition's layout stand, while the top's own
+# layout and signoff go on
+signoff-eco-layout: final-placid_rip gds-sort_network
+	@$(MAKE) --no-print-directory eco-layout
+
+signoff-placid_rip_eco: views signoff-eco-layout
+	@$(call signoff_level,placid_rip_eco,$(ECO_SIGNOFF_VARS))
+
+signoff-route-trial: route-trial-database
+	@$(MAKE) --no-print-directory route-trial || touch $(SIGNOFF_FAILED)
+
+signoff-own-checks: signoff-sort_network signoff-placid_rip
+	@$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
+
+signoff-eco-own-checks: signoff-sort_network signoff-placid_rip_eco
+	@$(MAKE) --no-print-directory eco-own-checks || touch $(SIGNOFF_FAILED)
+
+.PHONY: signoff-steps signoff-eco-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks

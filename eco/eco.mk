@@ -110,9 +110,15 @@ $(ECO_LEVEL_DIR)/final.odb: $(ECO_LEVEL_DIR)/eco_inversion.odb $(FLOW_DIR)/scrip
 	@$(call eco_session,final,$<,$@)
 	@head -7 $(ECO_LEVEL_DIR)/final_timing.rpt
 
+# Layout of the changed database, streamed and filled as the signed-off top's is
+$(ECO_LEVEL_DIR)/final.gds: $(ECO_LEVEL_DIR)/final.odb $(FLOW_CHIP_GDS_INPUTS)
+	$(call flow_chip_gds,placid_rip_eco)
+
 # The level's files for signoff but its GDS: the changed database, the changed RTL synthesized whole, the
 # design file and the patched bench
 eco: $(ECO_LEVEL_DIR)/final.odb $(ECO_LEVEL_DIR)/synth.v $(ECO_WORK)/placid_rip_eco.json $(ECO_WORK)/tb.stamp
+
+eco-layout: eco $(ECO_LEVEL_DIR)/final.gds
 
 # Share of the start's placed instances that the change touches, and the count's own cases
 eco-touch:
@@ -133,6 +139,46 @@ function-placid_rip_eco: $(ECO_WORK)/placid_rip_eco.json $(ECO_WORK)/tb.stamp
 early-placid_rip_eco: $(ECO_LEVEL_DIR)/synth.v $(ECO_WORK)/placid_rip_eco.json
 	signoff run signoff/placid_rip_eco.toml -j $(SIGNOFF_JOBS) --early $< $(ECO_SIGNOFF_VARS) \
 	  --out $(BUILD_DIR)/signoff/placid_rip_eco.early
+
+# The own checks on the changed database, each in its own folder, with the partition as signed off. Every
+# check runs, and the target fails if any of them failed.
+ECO_OWN_BUILD = $(BUILD_DIR)/own_checks/placid_rip_eco
+ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/placid_rip_eco
+ECO_PARTITION_SIGNOFF_DIR = $(BUILD_DIR)/signoff/sort_network
+ECO_OWN_CHECKS = eco-scan-flush eco-four-state eco-clock-report eco-flat-timing eco-utilization eco-touch
+
+eco-scan-flush:
+	SCAN_FLUSH_BUILD=$(ECO_OWN_BUILD)/scan_flush SCAN_CHAIN_REPORT=$(BUILD_DIR)/placid_rip/scan_chains.rpt \
+	  $(PROJECT_DIR)/scripts/scan_flush.sh placid_rip $(ECO_LEVEL_DIR)/final.odb $(BUILD_DIR)/sort_network/final.odb
+
+eco-four-state:
+	FOUR_STATE_BUILD=$(ECO_OWN_BUILD)/four_state \
+	  $(PROJECT_DIR)/scripts/four_state.sh --netlist $(ECO_LEVEL_DIR)/final.v $(BUILD_DIR)/sort_network/final.v
+
+eco-clock-report:
+	CLOCK_TOP=$(ECO_SIGNOFF_DIR)/layout/final.v CLOCK_PARTITION=$(ECO_PARTITION_SIGNOFF_DIR)/layout/final.v \
+	  CLOCK_TOP_SPEF=$(ECO_SIGNOFF_DIR)/parasitics CLOCK_PARTITION_SPEF=$(ECO_PARTITION_SIGNOFF_DIR)/parasitics \
+	  CLOCK_REPORT_BUILD=$(ECO_OWN_BUILD)/clock_report \
+	  sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/clock_report.tcl
+
+eco-flat-timing:
+	FLAT_TIMING_BUILD=$(ECO_OWN_BUILD)/flat_timing $(PROJECT_DIR)/scripts/flat_timing.sh \
+	  $(ECO_SIGNOFF_DIR)/layout/final.v $(ECO_PARTITION_SIGNOFF_DIR)/layout/final.v \
+	  $(ECO_SIGNOFF_DIR)/parasitics $(ECO_PARTITION_SIGNOFF_DIR)/parasitics
+
+eco-utilization:
+	UTIL_TOP=$(ECO_LEVEL_DIR)/final.odb UTIL_PARTITION=$(BUILD_DIR)/sort_network/final.odb UTIL_STAGE_NAME=eco \
+	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/utilization.tcl
+
+eco-own-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: eco-layout eco-own-checks $(ECO_OWN_CHECKS)
 
 # What CI runs of the level, patches first
 ECO_CI = eco-patches function-placid_rip_eco early-placid_rip_eco
