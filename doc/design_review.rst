@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and received only the requirements
 and the plan. Each of them worked concrete cases through it, recomputed its budgets against the kit's Liberty and LEF
 files, and reported only faults shown by a failing case. A second review of the plan later added the cases S1 to S5,
-and a review of the closure and late-change plan after the first full pass added L1 and E1 to E5. The plan was
-changed as stated below, and each row names the test or run that covers it.
+and a review of the closure and late-change plan after the first full pass added L1 and E1 to E5. E6 was added
+when the late change was specified. The plan was changed as stated below, and each row names the test or run that
+covers it.
 
 First review
 ------------
@@ -164,6 +165,30 @@ Closure and late-change review
      - The die comes from 53% of the cells expected at placement; the row fits with 45 um mouths and the edge
        bins of a row 20 um apart; the die-area goal (6.95 to 7.00 mm2) is locked.
      - floorplan check at placement (53.02%), signoff goal ``die_area_um2`` (runs/012)
+   * - E1
+     - serious
+     - The inversion bits were placed in CONTROL, where every write sets every field. The recovery write 0x0003, or
+       the write of 0x0001 that enables the laser again after an interlock opening, clears them, and later facets
+       are exposed positive on negative resist.
+     - The bits have a register of their own, POLARITY at 0x06, which CONTROL writes, soft resets and interlock
+       openings leave as it is; only the chip reset clears it.
+     - ECO bench runs ``polarity_recovery`` and ``polarity_interlock`` (signoff bench of ``placid_rip_eco``,
+       runs/017)
+   * - E2
+     - serious
+     - A polarity write during line 1 of a facet, under a rule that applies it per line, leaves beam 0 positive and
+       turns beams 1 to 3 negative within one facet, and nothing shows which facet changed.
+     - The four bits are copied once per facet when the span fill takes line 0, and all four lines use the copy.
+       The spares are sized for the copy (12 flip-flops).
+     - ECO bench run ``polarity_facet`` (runs/017)
+   * - E3
+     - serious
+     - The release ran ``make signoff`` before the ECO, and ``--release`` runs none of the project's own scripts, so
+       the clock report, flat timing, scan flush, four-state run and touch count would never run on the ECO
+       database. CI ran no ECO level, so a bench change that breaks the eco/ patch would go unseen.
+     - ``make signoff`` includes the ECO level and runs the own checks on it. CI applies both patches first and
+       runs the ECO level's lock, design and bench checks and ``--early``.
+     - ``make signoff`` record at release (runs/017), CI target ``ci``
    * - E4
      - serious
      - The four Metal3 shorts at the partition's clock pin came back whenever the router ran again on the routed
@@ -172,3 +197,24 @@ Closure and late-change review
      - The partition's clock pin is 0.84 um high and 1.44 um deep, so that the double-width wire lands inside it.
      - signoff routing after the timing ECO and after a trial router session with every net at the partition
        routed again (runs/012)
+   * - E5
+     - serious
+     - A closure target missed three times, by the outline or by a tool fault, would leave no signed-off database,
+       so the late change, hand-off and release could never start.
+     - They go on from the best routed database, with the open rows carried into the ECO level's pending list, and
+       the README then says that the design is not signed off.
+     - release record (runs/017)
+   * - E6
+     - serious
+     - An inversion placed at the pixel outputs, after the readout, would turn every blanked pixel of an inverted
+       beam on: before the start delay, after the line and through an underrun, and the resist would be exposed
+       outside the image.
+     - The inversion acts on the span fill's words before the line-buffer write port, so the readout's blanking
+       and ``laser_en`` are the same in either polarity.
+     - ECO bench runs ``polarity_workload`` (beams 0 and 2 inverted, start delays up to 120 pixel clocks),
+       ``polarity_interlock`` (interlock opened in mid-line with beams 1 and 2 inverted) and
+       ``overflow+underrun+interlock``, whose underrun test runs with every beam inverted (runs/017)
+
+The testbench compares the pixel outputs in every pixel clock, so these runs check that an inverted beam sends 0
+wherever the readout blanks it. The overflow and interlock tests of the last run start from a power-up reset and
+leave every beam positive.

@@ -1,65 +1,431 @@
 Integration notes
 =================
 
-These notes are for the board and the software that bring placid-rip into an imager. The behaviour at the pins is
-in the interface document, and the plan is in the specification.
+placid-rip is a 59-pad chip in IHP SG13G2 for a 100-lead QFP. Its top, ``placid_rip``, holds the pad ring, the
+logic, ten SRAMs and one hardened partition, ``sort_network``. Two chip databases are delivered with the same pads
+and outline: ``placid_rip``, signed off in runs/015, and ``placid_rip_eco``, the same layout with the per-beam image
+inversion added as an ECO in runs/016. These notes are for the chip integration, the board and the software that
+bring placid-rip into an imager. The behaviour at the pins is in the interface document, and the plan is in the
+specification.
 
-Board
------
+Die and pad ring
+----------------
 
-Every output is an ``sg13g2_IOPadOut16mA`` pad and is timed into 5 pF. Each side has its own ``vdd``, ``vss``,
-``iovdd`` and ``iovss`` pads, and all four of each must be connected. ``test_mode`` and ``scan_en`` must be tied
-low in the imager. ``pix_clk_out`` leaves the chip with the pixel data and is the clock that the modulator driver
-must use to sample ``pix_data`` and ``pix_line_valid``. ``laser_en`` is the only enable of the laser that the chip
-drives, and it falls through one gate when ``interlock`` falls, with or without clocks.
+The die is 2,641 x 2,641 um (6.975 mm2) with a core of 1,940.64 x 1,939.14 um (runs/015). The GDS of each chip
+database contains the kit's seal ring round the die and its fill in the design's top cell: the kit's metal fill,
+then the project's own metal fill in the windows that the kit's fill leaves under density, then Activ and GatPoly
+fill. DRC and LVS are clean on the signed-off top (runs/015).
 
-Clocks
-------
+The pad cells are 80 um wide and 180 um deep. A 70 x 70 um bond pad sits outside each pad cell, with its centre
+105 um from the die edge. Corners are ``sg13g2_Corner`` cells, and the gaps between pads are closed with the
+kit's I/O fillers (``sg13g2_Filler200`` to ``sg13g2_Filler10000``), so the I/O supply rails run round the whole
+ring by abutment.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 22 50
+
+   * - pads
+     - cell
+     - use
+   * - signal inputs
+     - ``sg13g2_IOPadIn``
+     - inputs, clocks included
+   * - signal outputs
+     - ``sg13g2_IOPadOut16mA``
+     - outputs, ``pix_clk_out`` included
+   * - ``vdd``, ``vss``
+     - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
+     - core supply and ground
+   * - ``iovdd``, ``iovss``
+     - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
+     - I/O supply and ground of the pad ring
+
+Supplies
+~~~~~~~~
+
+Each side has a ``vdd``, ``vss``, ``iovdd`` and ``iovss`` pad, and all sixteen must be connected. The four
+``vdd`` and four ``vss`` pads join a core ring on TopMetal1 and TopMetal2, which feeds the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - rail
+     - nominal
+     - slow corner
+     - fast corner
+     - typical corner
+   * - ``vdd`` (core)
+     - 1.2 V
+     - 1.08 V, 125 C
+     - 1.32 V, -40 C
+     - 1.2 V, 25 C
+   * - ``iovdd`` (I/O)
+     - 3.3 V
+     - 3.0 V
+     - 3.6 V
+     - 3.3 V
+
+Setup is signed off at the slow corner, hold at the slow and fast corners, and power and clock slew at the typical
+corner. The pad Liberty views are ``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
+``sg13g2_io_fast_1p32V_3p6V_m40C``.
+
+Static IR drop on the signed-off top is 0.444% (5.3 mV) on VDD and 0.399% (4.8 mV) on VSS, against 2.0%, and
+0.047% inside the partition, against 1.0% (runs/015).
+
+Pad order
+~~~~~~~~~
+
+The pads run from west to east on the north and south sides and from south to north on the east and west sides.
+The hand-off pin list gives the pads in that order, each with its cell, the centres of the pad and of its bond
+pad, its direction and its function in each mode (see `Hand-off files`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - side
+     - signal
+     - supply
+     - order
+   * - north
+     - 4
+     - 4
+     - ``clk_core`` (westmost), ``rst_n``, ``scan_en``, ``test_mode``, then ``iovdd``, ``vdd``, ``vss``, ``iovss``
+   * - east
+     - 11
+     - 4
+     - ``iovdd``, ``vdd``, the 11 pixel pads from ``pix_data[0]`` to ``pix_data[7]``, ``vss``, ``iovss``
+   * - south
+     - 9
+     - 4
+     - ``iovdd``, ``vdd``, the SPI and control pads from ``spi_sclk`` to ``laser_en``, ``vss``, ``iovss``
+   * - west
+     - 19
+     - 4
+     - ``iovdd``, ``vec_ready``, ``vec_valid``, ``vec_data[7:0]``, ``vdd``, ``vss``, ``vec_strobe``,
+       ``vec_data[15:8]``, ``iovss``
+   * - total
+     - 43
+     - 16
+     -
+
+Board
+~~~~~
+
+The outputs are timed into 5 pF. That load is above the output pad's Liberty limit of 2.1 pF but inside its delay
+tables, which reach 15 pF, so the timing holds for a board load of up to 5 pF. The inputs are timed as driven by an
+``sg13g2_buf_4``.
+
+``test_mode`` and ``scan_en`` must be tied low in the imager. ``pix_clk_out`` leaves the chip with the pixel data
+and is the clock that the modulator driver must use to sample ``pix_data`` and ``pix_line_valid``. ``laser_en`` is
+the only enable of the laser that the chip drives, and it falls through one gate when ``interlock`` falls, with or
+without clocks.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 14 34
 
    * - clock
+     - pad
      - frequency
+     - period
      - note
    * - ``clk_core``
+     - north 1
      - 115 MHz
-     - must run for registers, rasterizing and the interlock status
+     - 8.695 ns
+     - must run for registers, rasterizing and the interlock status, and runs at 25 MHz (40 ns) in scan shift
    * - ``pix_clk``
+     - east 7
      - up to 100 MHz
-     - may start after reset; the readout waits for it
+     - 10.0 ns
+     - may start after reset, and the readout waits for it. It is forwarded as ``pix_clk_out`` on east 8
    * - ``vec_strobe``
-     - 50 MHz
+     - west 14
+     - 50 MHz, data on both edges
+     - 20.0 ns
      - runs continuously while the data server sends
    * - ``spi_sclk``
+     - south 3
      - up to 10 MHz
+     - 100.0 ns
      - runs only inside frames
+
+The four clocks are asynchronous to each other, and so are ``sos``, ``index``, ``interlock`` and ``rst_n``. The
+constraints bound the crossings between clocks and the asynchronous inputs by a maximum delay of 8.0 ns and
+check no hold on them.
+
+The port budgets are set at the pins in the functional constraints. The worst slack of each is taken from the
+hand-off timing reports of runs/015, over the slow, typical and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 32 30
+
+   * - interface
+     - ports
+     - budget
+     - worst slack (runs/015)
+   * - vector input
+     - ``vec_data[15:0]``, ``vec_valid``
+     - 4.5 ns max, 1.0 ns min input delay after each ``vec_strobe`` edge
+     - setup 0.626 ns (``vec_data[5]``, slow), hold 0.522 ns (``vec_data[1]``, slow)
+   * - vector ready
+     - ``vec_ready``
+     - 8.0 ns max, 0 ns min output delay to ``vec_strobe``
+     - setup 5.062 ns (slow), hold 2.036 ns (fast)
+   * - pixel output
+     - ``pix_data[7:0]``, ``pix_line_valid``
+     - 4.0 ns max, -1.0 ns min output delay to ``pix_clk_out``
+     - setup 0.600 ns (``pix_data[0]``, slow), hold 0.155 ns (``pix_data[3]``, fast)
+   * - SPI input
+     - ``spi_mosi``
+     - 40 ns max, 0 ns min input delay to ``spi_sclk``
+     - setup 54.850 ns (slow), hold 1.001 ns (fast)
+   * - SPI output
+     - ``spi_miso``
+     - 45 ns max, 0 ns min output delay to ``spi_sclk``
+     - setup 47.719 ns (slow), hold 2.194 ns (fast)
+   * - asynchronous
+     - ``rst_n``, ``sos``, ``index``, ``interlock``, ``spi_cs_n``, ``irq``, ``laser_en``
+     - 8.0 ns max delay from or to the pad, and 8.0 ns from ``interlock`` to ``laser_en``
+     - 1.375 ns (``interlock`` to ``laser_en``, slow)
+
+The ``spi_miso`` slack is large because the chip launches each bit one ``spi_sclk`` period before the edge at
+which you sample it.
+
+The tree of ``clk_core`` must reach the registers and SRAM clock pins of both levels within 3.5 ns of the pad, with
+a skew of at most 0.6 ns, at each corner. The project's clock report measures it on the extracted netlists of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - insertion
+     - skew
+     - run
+   * - slow
+     - 3.049 ns
+     - 0.293 ns
+     - runs/015
+   * - typical
+     - 1.932 ns
+     - 0.181 ns
+     - runs/015
+   * - fast
+     - 1.316 ns
+     - 0.131 ns
+     - runs/015
+
+The partition
+-------------
+
+``sort_network`` is a block of 601.92 x 608.58 um, placed unrotated with its lower left corner at (1,019.52,
+1,025.25) um, near the centre of the core (runs/015). Its inputs (``clk_core``, ``rst_n``, ``in_valid``,
+``in_last``, ``in_record``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``) are on Metal3 on its west edge, and its
+outputs (``out_valid``, ``out_run_last``, ``out_line_last``, ``out_record``, ``scan_out[3:0]``) on Metal4 on its
+south edge. Its supply pins are its TopMetal1 straps, which the top joins from TopMetal2. The abstract blocks
+Metal1 to TopMetal1 over the whole outline, so the top routes only its TopMetal2 straps across it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - view
+     - file
+     - written from
+   * - LEF
+     - ``sort_network.lef``
+     - the routed database, in the slow session. It must equal the placed abstract with which the top was
+       floorplanned, or make stops
+   * - Liberty
+     - ``sort_network_slow.lib``, ``sort_network_typ.lib``, ``sort_network_fast.lib``
+     - the routed database and the flow's extraction of it, one corner a session, because with several corners
+       loaded each view gets the slow clock-to-output times
+   * - GDS
+     - ``final.gds``
+     - the routed database
+   * - netlist
+     - ``final.v``
+     - the routed database
+   * - SPEF
+     - one file per corner
+     - signoff's extraction, as signoff timed it
+
+The Liberty views state the partition's clock tree latency from its ``clk_core`` pin to its registers, with
+the source latency set to zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - shortest
+     - longest
+     - run
+   * - slow
+     - 0.907 ns
+     - 1.185 ns
+     - runs/015
+   * - typical
+     - 0.594 ns
+     - 0.765 ns
+     - runs/015
+   * - fast
+     - 0.412 ns
+     - 0.542 ns
+     - runs/015
+
+The top's clock tree stage reads the slow figures and puts delay buffers ahead of the partition's clock pin, until
+the middle of the partition's register arrivals (the arrival at the pin plus the latency in the view) reaches the
+latest middle arrival of the top's spines. The top is therefore balanced to these figures alone. If you rebuild the
+partition its views change, and make builds the top's clock tree again. The clock pin is 1.44 um deep and 0.84 um
+high on Metal3, so that the top's double-width trunk wire (0.4 um) lands inside it.
+
+The three Liberty views are timed on the flow's single extraction of the routed partition, made with the kit's
+rules, so they differ only in cell delays. The top's signoff times the partition through these views. Both levels
+are also timed flat with signoff's parasitics of each corner, which gave setup +0.290 ns and hold +0.0016 ns
+(runs/015).
 
 Start-up
 --------
 
-1. Hold ``rst_n`` low for at least 20 ns with ``clk_core`` running, then release it.
-2. Write the start delay table (addresses 0x40 to 0x7F). ``pix_clk`` need not run yet.
-3. Write IRQ_ENABLE as needed.
-4. Have the data server send an end-of-facet record, then the first facets. The chip discards records up to and
-   including the first end-of-facet record after any reset of the vector input.
-5. Start the polygon. The first exposure follows the first ``index`` and the SOS after it.
-6. Write CONTROL with LASER_ENABLE set once the interlock is closed.
+1. Hold ``rst_n`` low while the supplies come up and for at least 20 ns, then release it with ``clk_core``
+   running. The release reaches each clock domain through a two-stage synchronizer on that domain's clock.
+2. Write the start delay table (addresses 0x40 to 0x7F). ``pix_clk`` need not run yet. You can start an SPI frame
+   as soon as ``rst_n`` is high, as long as ``spi_cs_n`` falls at least 50 ns before the first ``spi_sclk`` edge.
+3. In ``placid_rip_eco`` only, write POLARITY (address 0x06) before the first facet is sent (see `Image polarity`_).
+4. Write IRQ_ENABLE as needed.
+5. Have the data server send an end-of-facet record, then the first facets. The chip discards records up to and
+   including the first end-of-facet record after ``rst_n`` and after any reset of the vector input.
+6. Start the polygon. ``index`` must come at least 250 ns and at least six pixel clocks before facet 0's SOS. The
+   first exposure follows the first ``index`` and the SOS after it, and an SOS before then is ignored.
+7. Once STATUS.INTERLOCK_CLOSED reads 1, write CONTROL with LASER_ENABLE set (0x0001). A write of LASER_ENABLE
+   while the interlock is open, or within two core clocks of its closing, is ignored.
 
 After an interlock opening, STATUS.INTERLOCK_OPENED is set and LASER_ENABLE is cleared. Clear the status bit and
 write LASER_ENABLE again once the loop is closed.
+
+Image polarity
+--------------
+
+The late-change database ``placid_rip_eco`` adds the register POLARITY at address 0x06, which the POLARITY section
+of the interface document describes. In its field INVERT (bits 3 to 0), bit b set to 1 inverts beam b for
+negative resist. The reset value is 0, every beam positive. Only the chip reset clears it. CONTROL writes, the
+soft resets and interlock openings leave it as written, so the recovery writes below keep the polarity.
+
+A write reaches the next facet that the span fill starts, and all four lines of a facet use the same bits. The span
+fill works ahead of the exposure, so write POLARITY before the server sends the first facet that must change.
+
+The signed-off database ``placid_rip`` does not have the register. There 0x06 is an unused address, which reads 0
+and ignores writes, and every beam stays positive. Both databases read the same ID.
 
 Recovering from errors
 ----------------------
 
 Write 1 to a reset bit of CONTROL to restart one part of the chip, and keep bit 0 at its intended value in the same
-write. A vector input reset needs a new end-of-facet record from the server before the next facet. A readout reset
-waits for the next ``index``. A raster reset drops the facets that were waiting to be rasterized and the facet in
-progress, so the server must send them again.
+write (0x0003 restarts the vector input and keeps the laser enabled).
+
+* A vector input reset drops the facet being received and sets STATUS.FACET_DROPPED if it held a crossing. The
+  server must send a new end-of-facet record before the next facet. ``vec_ready`` returns high within six strobe
+  periods of the reset's end, provided ``vec_strobe`` runs.
+* A raster reset drops the facets that were waiting to be rasterized and the facet in progress, so the server must
+  send them again. Facets already complete in the line buffers are exposed as usual.
+* A readout reset drops every complete facet not yet sent and restarts the facet count. The readout then waits for
+  the next ``index``.
+
+An underrun (STATUS.UNDERRUN) or an overflow (STATUS.OVERFLOW) needs no reset. The facet that was not ready waits
+for the next SOS, and the crossings after the 256th of a line are dropped while the rest of the facet is
+rasterized.
 
 Scan test
 ---------
 
-In scan shift, ``test_mode`` and ``scan_en`` are high, ``rst_n`` is high and ``clk_core`` runs at 25 MHz. The
-eight scan inputs are ``vec_data[7:0]`` and the eight outputs ``pix_data[7:0]``. ``laser_en`` stays low while
-``test_mode`` is high.
+In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are high and ``clk_core`` runs at up to 25 MHz. The eight
+scan inputs are ``vec_data[7:0]`` and the eight outputs ``pix_data[7:0]``. Each chain takes 620 or 621 shift
+clocks, and the partition's four chains each form part of one of them (runs/015). ``laser_en`` stays low while
+``test_mode`` is high. The late change puts none of its flip-flops on the chains (runs/016).
+
+The shift constraints time the scan ports against ``clk_core`` at 40 ns with 10 ns input and output delays. The
+constraints hold two modes, ``func`` and ``shift``. A capture cycle (``test_mode`` high, ``scan_en`` low) is not
+timed as a separate mode.
+
+Hand-off files
+--------------
+
+``make handoff HANDOFF_RUN="runs/NNN, commit X"`` gathers the hand-off after ``make signoff``. It takes the final
+databases and signoff's results as they stand and builds nothing, so it fails when an input is missing. For each
+database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a folder in build/handoff/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - file
+     - ``placid_rip``, ``placid_rip_eco``
+     - ``sort_network``
+   * - ``final.gds``
+     - chip layout with seal ring and fill
+     - partition layout
+   * - ``*.lef``
+     - abstract of the top (``placid_rip.lef``), written from the final database
+     - the partition's view
+   * - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - timing model written from the final database on signoff's parasitics, one corner a session
+     - the partition's views
+   * - ``final.v``
+     - netlist of the final database
+     - the same
+   * - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``
+     - signoff's parasitics of each corner
+     - the same
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - the top's constraints of each mode (the ECO database uses the top's)
+     - the partition's constraints
+   * - ``pads.csv``, ``partition_pins.csv``
+     - pin list: each pad by side and order with its cell, centre, bond pad centre, direction and function in
+       each mode, then the partition's pins with layer and position
+     - ``pins.csv``, the partition's pins
+   * - ``timing_MODE_CORNER.rpt``
+     - worst setup and hold, the worst paths and each port against its budget, for two modes at three corners
+     - the same
+   * - ``ir.rpt``
+     - worst static drop of each rail and where it lies, from signoff's analysis
+     - the same
+
+Every pin list and report starts with a line that names its generator and the run, and these small text files are
+also copied into the repository's handoff/ folder. The target writes build/handoff/manifest.txt with the SHA-256 and
+size of each GDS, netlist and SPEF, and the run record copies it. runs/015 holds the manifest of the signed-off top
+and the partition.
+
+Known limits
+------------
+
+* Hold at the top's fast corner has +0.002 ns of slack (+0.0016 ns in the flat timing of both levels), from
+  ``u_binner/write_data`` to the edge bins' ``A_DIN`` (runs/015). It passes without margin, so any change to the
+  top must have its hold checked again at the fast corner.
+* The partition starts at 54.96% utilization at placement against 53% (52.87% of its synthesized cells at the
+  floorplan, runs/015). Its outline was fixed before the top was planned, and the top's locked die-area goal
+  counts it. It stays an open item of the sign-off.
+* The eight flip-flops of the late change (the four POLARITY bits and their copy per facet) are not on a scan
+  chain, and their scan inputs are tied low (runs/016). Faults on them are seen only through functional paths.
+* The hand-off timing reports are made by OpenSTA on the flat netlist that signoff exported from each final
+  database, with signoff's parasitics of the corner. The top's reports time the partition through its Liberty
+  view, so the partition's internal paths appear only in the partition's reports. The project's flat timing covers
+  both levels together.
+* ``test_mode`` and ``scan_en`` must be tied low. A high ``test_mode`` switches the pixel, vector and SPI clocks
+  to ``clk_core``, passes ``rst_n`` around the reset synchronizers and holds ``laser_en`` low. A high ``scan_en``
+  makes the registers shift.
+* Power (42.78 mW on the workload) and clock slew (117 ps against 150 ps) are figures of the typical corner only
+  (runs/015).
+* The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/015).
+* ``placid_rip_eco`` was built on the signed-off top from spare cells alone, touching 0.14% of the placed
+  instances with 0 router markers (runs/016). At that run it had not been through signoff, its GDS or the project's
+  checks, so the timing, IR and scan figures above are not yet measured on it.

@@ -153,8 +153,9 @@ Pixel output
 ------------
 
 Each facet exposes four lines, one for each beam. A line has 16,384 pixels. Pixel p of a line is exposed (1)
-when the winding sum of the line's crossings with ``x`` less than or equal to p is nonzero. The sum starts at zero
-on every line, so a line whose crossings do not add up to zero stays exposed up to its end.
+when the winding sum of the line's crossings with ``x`` less than or equal to p is nonzero, unless POLARITY inverts
+the beam. The sum starts at zero on every line, so a line whose crossings do not add up to zero stays exposed up to
+its end.
 
 Line timing
 ~~~~~~~~~~~
@@ -283,6 +284,10 @@ and ignore writes.
      - FACET_CYCLES_MAX
      - R
      - the largest FACET_CYCLES_LAST since the last raster reset
+   * - 0x06
+     - POLARITY
+     - R/W
+     - image inversion per beam, in ``placid_rip_eco`` only (see below)
    * - 0x40 + 4f + b
      - START_DELAY
      - R/W
@@ -361,6 +366,42 @@ line 0, to the cycle in which the last word of its line 3 is written into the li
 fill waits for a free line-buffer slot are not counted, so the figure measures the raster pipeline and not the
 exposure. The count saturates at 0xFFFF.
 
+POLARITY
+~~~~~~~~
+
+POLARITY is part of the late change and exists only in the database ``placid_rip_eco``. In the signed-off
+database ``placid_rip`` address 0x06 is not decoded, so a read returns 0 and a write is ignored, as at every other
+unused address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - bit
+     - field
+     - function
+   * - 3:0
+     - INVERT
+     - bit b set to 1 inverts beam b, for negative resist; 0 leaves it positive
+   * - 15:4
+     - reserved
+     - read 0
+
+The reset value is 0, so every beam starts positive. An inverted beam sends the complement of its line's 16,384
+pixels, so pixel p is exposed when the winding sum is zero. Pixels outside the line stay 0, a facet left blank
+by an underrun stays blank, and ``laser_en`` is not affected, in either polarity.
+
+Only ``rst_n`` clears POLARITY. CONTROL writes, the three soft resets and interlock openings leave it as you wrote
+it, so it survives a recovery write that keeps bit 0 set (0x0003, for example) and the write of LASER_ENABLE after
+an opening.
+
+The chip copies the four bits once per facet, in the core cycle in which the span fill takes the facet's line 0
+(beam 0), and all four lines of the facet use that copy. A write therefore takes effect from the next facet that the
+span fill starts after the write has reached the register. A facet that the span fill has already started keeps the
+bits it started with, on every beam, and so do the facets waiting in the line buffers. Since the span fill takes a
+facet's line 0 only after the facet is closed, a write that has taken effect before you send a facet's
+end-of-facet record applies to that facet. A read returns the register, not the copy in use.
+
 START_DELAY
 ~~~~~~~~~~~
 
@@ -432,6 +473,13 @@ Where requests meet
      - the opening wins; LASER_ENABLE stays 0
    * - SPI write to a CONTROL reset bit while that reset lasts
      - the reset restarts its 16 cycles
+   * - SPI write to POLARITY and the span fill taking line 0 of a facet
+     - the register and the facet's copy load at the same edge, so the copy takes the old value; the new value
+       applies from the next facet
+   * - SPI write to POLARITY while the span fill is filling a facet
+     - the facet keeps the copy it started with on all four beams; the new value applies from the next facet
+   * - SPI write to POLARITY while a soft reset lasts or the interlock is open
+     - the write takes effect; neither the reset nor the opening changes POLARITY
    * - STATUS write of 1 and a new event on the same bit
      - the event wins; the bit stays 1
    * - a record offered while the vector input is in reset

@@ -26,6 +26,9 @@ Levels
    * - ``sort_network``
      - the pipelined sorting network with its input and output registers
      - ``signoff/sort_network.toml``
+   * - ``placid_rip_eco``
+     - the signed-off ``placid_rip`` after the late change (image inversion), same limits and a frozen table
+     - ``signoff/placid_rip_eco.toml``
 
 The sorting network is hardened because it holds the largest block of logic and the widest buses, SORT_WIDTH lanes
 of 15 bits in every pipeline stage. Inside its own outline those buses never compete with the top's clock trunk and
@@ -369,7 +372,7 @@ between the two line-buffer pairs, and ``sort_network`` sits in the center with 
 outputs on its south edge. Halos are at least 20 um, and soft blockages keep the channel mouths free for routing.
 Spare cells for late changes (96 XOR2, 12 each of MUX2, NAND2, NOR2, INV and BUF, and 12 reset flip-flops on
 ``clk_core``) are placed with the cells. After global placement the cluster moves onto the registers of the
-line buffers' shared write word, which the image inversion would patch.
+line buffers' shared write word, which the image inversion patches.
 
 Signals route on Metal1 to Metal5. Power uses Metal1 rails, vertical TopMetal1 and horizontal TopMetal2 straps and a
 TopMetal1 and TopMetal2 core ring joined to the four ``vdd`` and four ``vss`` pads; Metal5 straps over each SRAM join
@@ -435,3 +438,52 @@ Timing targets
      - 3%, of which 2.0% top and 1.0% partition
    * - SOS to first pixel
      - programmed delay plus at most 7 pixel clocks, the same on every facet
+
+Late change: image inversion
+----------------------------
+
+Negative dry-film resist needs the image of each beam inverted. The inversion is a late change to the signed-off
+design. The RTL in rtl/ stays as signed off, and the change and the testbench's runs for it are patches in eco/
+that make applies to copies. It is built as an ECO on the routed top and signed off as the level
+``placid_rip_eco``. Its frozen table holds the ports, pins, outline, placement, clock tree, logic and top-metal grid
+to the signed-off database, except for the spare cells, the new module's cells, ``lb_wdata`` and the register
+file's read-data registers.
+
+The new module ``image_polarity`` sits between the span fill and the line reader. It takes the span fill's 64-bit
+write word (``lb_write_data``) and hands the line reader the word XORed with all ones when the beam being written
+is inverted, so the line reader's write-word registers ``lb_wdata`` and the four line buffers receive the inverted
+word. The module holds the POLARITY register (four bits on ``rst_core_n``, written from the register file's decoded
+request) and a copy of it that is loaded when the span fill accepts a line of beam 0, which makes the copy constant
+for the four lines of a facet. Its read term is ORed into the register file's read data, which is 0 at address 0x06
+without it. The readout, its blanking and ``laser_en`` are not changed. What software sees is in the interface
+document, under POLARITY.
+
+The module is synthesized alone onto the spare cell types (XOR2, NAND2, NOR2, MUX2, INV, BUF and reset flip-flops
+without enable), so each register enable becomes a multiplexer. The patch on the routed top then takes every cell
+from the spare cluster beside ``lb_wdata``, reconnects the logic in front of ``lb_wdata`` and of the read-data
+registers of bits 3 to 0, and routes the changed nets again. It adds no logic cell, and the antenna diodes that the
+new nets need take the place of fill cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure, ECO on the signed-off top (runs/016)
+     - value
+   * - spare instances used
+     - 117
+   * - new logic cells
+     - 0
+   * - antenna diodes added
+     - 6
+   * - flip-flops for the new registers, from spares
+     - 8 of 12
+   * - placed instances touched
+     - 198 of 137,453 (0.14%, limit under 2%)
+   * - router markers after the ECO
+     - 0
+
+The eight flip-flops (four POLARITY bits and four facet copies) are spare ``sg13g2_sdfrbp_1`` with their scan
+enable and scan data tied low, so they do not join a scan chain and are never shifted. Stuck-at faults on their D
+inputs and Q outputs are observed only through functional paths and are not covered by the scan chains. The chains
+are those of the signed-off top.

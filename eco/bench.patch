@@ -26,15 +26,16 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
    int          exposures_done = 0;
    int          blanks_done = 0;
    int          extra_most = -1;
-@@ -239,6 +243,7 @@
+@@ -239,6 +243,8 @@
      st_dropped = 1'b0;
      enable_model = 1'b0;
      irq_enable_model = '0;
 +    polarity_model = '0;
++    facet_inversion.delete();
      for (int entry = 0; entry < 64; entry++) begin
        delay_table[entry] = '0;
      end
-@@ -451,6 +456,8 @@
+@@ -451,6 +457,8 @@
        if (data[3]) st_dropped = 1'b0;
      end else if (address == IRQ_ENABLE) begin
        irq_enable_model = data[3:0];
@@ -43,7 +44,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
      end else if (address >= START_DELAY && address < START_DELAY + 64) begin
        if ($realtime - last_sos_time < 1000.0) begin
          fail("bench: a start delay write lands within 1 us of an SOS or index");
-@@ -671,9 +678,10 @@
+@@ -671,9 +679,10 @@
      for (int b = 0; b < 4; b++) begin
        line_words[b] = words_base(line_tag) + 256 * b;
      end
@@ -56,7 +57,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
    endfunction
  
    function automatic void record_extra(input int extra);
-@@ -717,7 +725,7 @@
+@@ -717,7 +726,7 @@
            position = k - line_start[b];
            if (position >= 0 && position < LINE_CLOCKS) begin
              expect_valid = 1'b1;
@@ -65,7 +66,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
              expect_data[2 * b +: 2] = word[2 * (position % 32) +: 2];
            end
          end
-@@ -747,7 +755,7 @@
+@@ -747,7 +756,7 @@
                       line_first == line_start[1] ? line_delay[1] : line_first == line_start[2] ? line_delay[2] :
                       line_delay[3]));
          for (int b = 0; b < 4; b++) begin
@@ -74,7 +75,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
            if (word[1:0] != 2'b00) begin
              record_extra(int'(line_start[b] - line_e0) - line_delay[b]);
            end
-@@ -972,7 +980,7 @@
+@@ -972,7 +981,7 @@
      end
    endtask
  
@@ -83,7 +84,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
      int facets = 6;
      int value;
      int most = 0;
-@@ -982,6 +990,13 @@
+@@ -982,6 +991,13 @@
      start_up();
      spi_write(IRQ_ENABLE, 'hf);
      spi_write(CONTROL, 'h1);
@@ -97,7 +98,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
      for (int facet = 0; facet < 3; facet++) begin
        program_random_delays(facet, 120);
      end
-@@ -1025,6 +1040,7 @@
+@@ -1025,6 +1041,7 @@
      wait_exposures(facets);
      check_exposed("0 1 2 3 4 5");
      check_status("after the workload");
@@ -105,7 +106,20 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
  
      spi_read(FACET_CYCLES_MAX, value);
      $display("FIGURE facet_cycles %0d", value);
-@@ -1699,7 +1715,12 @@
+@@ -1520,6 +1537,12 @@
+     int event_edges;
+     start_up();
+     spi_write(IRQ_ENABLE, 'h2);
++
++    // invert every beam, so that blanked pixels must stay off in the negative polarity too
++    spi_write(POLARITY, 'hf);
++    for (int id = 0; id < 16; id++) begin
++      facet_inversion[id] = 4'hf;
++    end
+     program_delays(2, 3, 50, 9, 120);
+     program_delays(4, 77, 0, 31, 2);
+     period = sos_period();
+@@ -1699,7 +1722,12 @@
      spi_expect(FACET_CYCLES_MAX, 0, "FACET_CYCLES_MAX after a write");
      spi_write(FACET_CYCLES_LAST, 'h1234);
      spi_expect(FACET_CYCLES_LAST, 0, "FACET_CYCLES_LAST after a write");
@@ -119,7 +133,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
        spi_write(address, 'hffff);
        spi_expect(address, 0, "unmapped register");
      end
-@@ -1766,18 +1787,229 @@
+@@ -1766,18 +1794,229 @@
      check_status("after the register tests");
    endtask
  
@@ -353,7 +367,7 @@ diff -ruN a/tb/placid_rip_tb.sv b/tb/placid_rip_tb.sv
      end
      random_state ^= seed * 32'h9e37_79b9;
      void'(random32());
-@@ -1792,21 +2024,13 @@
+@@ -1792,21 +2031,13 @@
        drive_vec_strobe();
      join_none
  

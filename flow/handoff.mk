@@ -9,7 +9,7 @@ endif
 # Levels, folders and run name
 # The targets take the final databases and signoff's results as they stand and never build them, so make
 # signoff must run first.
-HANDOFF_LEVELS ?= placid_rip sort_network
+HANDOFF_LEVELS ?= placid_rip placid_rip_eco sort_network
 HANDOFF_PARTITION = sort_network
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff

@@ -113,10 +113,25 @@ set input_nets {
 }
 set top_outputs {lb_write_image polarity_read}
 
-# Line-reader pins that take the inverted word: in the logic before each lb_wdata register, the pin on
-# the span fill's word bit
-proc cone_pins {iterm net depth} {
-  if {[$iterm getNet] eq $net} {
+# Line-reader pins that take the inverted word: in the logic before each lb_wdata register, the pin nearest
+# the register on the span fill's word bit or on a buffer of it. A repair buffer of the bit may also feed the
+# span fill's own logic, so its input must keep the plain word.
+proc buffered_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [signal_iterms $inst OUTPUT] {
+        if {[$output getNet] ne "NULL"} {
+          lappend found {*}[buffered_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc cone_pins {iterm nets depth} {
+  if {[$iterm getNet] in $nets} {
     return [list $iterm]
   }
   if {$depth == 0 || [$iterm getNet] eq "NULL"} {
@@ -128,16 +143,58 @@ proc cone_pins {iterm net depth} {
   }
   set found {}
   foreach input [signal_iterms [$driver getInst] INPUT] {
-    lappend found {*}[cone_pins $input $net [expr {$depth - 1}]]
+    lappend found {*}[cone_pins $input $nets [expr {$depth - 1}]]
   }
   return [lsort -unique $found]
 }
+
+# Check that a pin's gate feeds the register alone, so that moving the pin changes nothing else
+proc feeds_only {iterm flop} {
+  set inst [$iterm getInst]
+  if {$inst eq $flop} {
+    return 1
+  }
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set outputs [signal_iterms $inst OUTPUT]
+    if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+      return 0
+    }
+    set loads {}
+    foreach load [[[lindex $outputs 0] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {$inst eq $flop} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved_pins {}
 for {set bit 0} {$bit < 64} {incr bit} {
   set flop [inst_by_prefix "u_line_reader/lb_wdata\[$bit\]\$"]
-  set pins [cone_pins [$flop findITerm D] [db_net "lb_write_data\[$bit\]"] 3]
+  set pins [cone_pins [$flop findITerm D] [buffered_nets [db_net "lb_write_data\[$bit\]"]] 3]
   if {[llength $pins] != 1} {
     error "[llength $pins] pins of lb_write_data\[$bit\] feed [$flop getName]"
+  }
+  # Take a buffer that would be left without a load along with the pin
+  set pin [lindex $pins 0]
+  while {[[$pin getNet] getName] ne [[db_net "lb_write_data\[$bit\]"] getName]} {
+    set loads [lsearch -all -inline -not [lmap load [[$pin getNet] getITerms] {expr {[$load isInputSignal] ? $load : ""}}] {}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set pin [lindex [signal_iterms [[[$pin getNet] getFirstOutput] getInst] INPUT] 0]
+  }
+  set pins [list $pin]
+  if {![feeds_only [lindex $pins 0] $flop]} {
+    error "the gate of [[[lindex $pins 0] getInst] getName] feeds more than [$flop getName]"
   }
   dict set moved_pins "lb_write_image\[$bit\]" [lindex $pins 0]
 }
@@ -482,6 +539,46 @@ foreach name [dict keys $created_nets] {
   note "[$net getName]: [llength $loads] loads split between buffers"
 }
 
+# Put a spare buffer on a design net that the module's loads take over the fanout limit. It drives the
+# module's loads and as many of the design's loads, nearest them, as bring the net back to the limit.
+set module_insts [concat $used_spares $new_cells]
+dict for {name net} $module_nets {
+  regexp {^(\w+)} $name -> base
+  if {![dict exists $input_nets $base]} {
+    continue
+  }
+  set own {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[lsearch -exact $module_insts [$iterm getInst]] >= 0} {
+      lappend own $iterm
+    } else {
+      lappend others $iterm
+    }
+  }
+  set excess [expr {[llength $own] + [llength $others] - $fanout_limit + 1}]
+  if {$excess <= 1 || [llength $own] == 0} {
+    continue
+  }
+  set centre [mean_point [lmap iterm $own {inst_centre [$iterm getInst]}]]
+  set nearest [lmap item [lsort -real -index 0 [lmap iterm $others {list [distance [inst_centre [$iterm getInst]] $centre] $iterm}]] \
+    {lindex $item 1}]
+  set moved [concat $own [lrange $nearest 0 [expr {$excess - [llength $own] - 1}]]]
+  set buffer_name "u_image_polarity/[regsub -all {\W+} $name _]_buffer"
+  set buffer [take_cell $buffer_name sg13g2_buf_1 $centre]
+  set output [odb::dbNet_create $block [db_name $buffer_name]]
+  dict set created_nets $buffer_name $output
+  reconnect [$buffer findITerm A] $net
+  reconnect [$buffer findITerm X] $output
+  foreach iterm $moved {
+    reconnect $iterm $output
+  }
+  note "[$net getName]: [llength $own] module loads and [expr {[llength $moved] - [llength $own]}] design loads moved behind a buffer"
+}
+
 # Take the routes off every net of the design that gained or lost a pin, which the router then routes afresh
 set changed 0
 set ripped 0
@@ -517,6 +614,14 @@ if {[llength $new_cells] > 0} {
 }
 global_connect
 check_placement -verbose
+
+# Take the trunk's non-default rule off its routed nets, whose tapered double-width wires the router
+# otherwise reroutes in part and leaves open
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Global routes of the changed nets, and their timing on them
 global_route -end_incremental -allow_congestion
