@@ -16,6 +16,23 @@ placid_rip,sos_extra_clocks_across_runs,0
 placid_rip,synth_cells,19813
 placid_rip,timed_endpoints,21865
 placid_rip,wire_length_um,1.76259e+06
+placid_rip_eco,bench_facet_cycles,5718
+placid_rip_eco,bench_sos_extra_clocks,4
+placid_rip_eco,bench_sos_extra_spread,0
+placid_rip_eco,cell_area_um2,500326
+placid_rip_eco,core_area_um2,3.76317e+06
+placid_rip_eco,die_area_um2,6.97488e+06
+placid_rip_eco,excepted_endpoints,590
+placid_rip_eco,exceptions,23
+placid_rip_eco,hold_slack_ns,0.006303
+placid_rip_eco,max_delays_ns,8
+placid_rip_eco,period_ns,8.695
+placid_rip_eco,power_mw,42.6442
+placid_rip_eco,setup_slack_ns,0.279518
+placid_rip_eco,sos_extra_clocks_across_runs,0
+placid_rip_eco,synth_cells,20125
+placid_rip_eco,timed_endpoints,21881
+placid_rip_eco,wire_length_um,1.78335e+06
 sort_network,bench_facet_cycles,5715
 sort_network,bench_sos_extra_clocks,4
 sort_network,bench_sos_extra_spread,0
