@@ -3,8 +3,8 @@ Integration notes
 
 placid-rip is a 59-pad chip in IHP SG13G2 for a 100-lead QFP. Its top, ``placid_rip``, holds the pad ring, the
 logic, ten SRAMs and one hardened partition, ``sort_network``. Two chip databases are delivered with the same pads
-and outline: ``placid_rip``, signed off in runs/015, and ``placid_rip_eco``, the same layout with the per-beam image
-inversion added as an ECO in runs/016. These notes are for the chip integration, the board and the software that
+and outline: ``placid_rip``, the signed-off chip, and ``placid_rip_eco``, the same layout with the per-beam image
+inversion added as an ECO. Both pass signoff in release 1.0 (runs/017). These notes are for the chip integration, the board and the software that
 bring placid-rip into an imager. The behaviour at the pins is in the interface document, and the plan is in the
 specification.
 
@@ -351,7 +351,7 @@ Scan test
 In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are high and ``clk_core`` runs at up to 25 MHz. The eight
 scan inputs are ``vec_data[7:0]`` and the eight outputs ``pix_data[7:0]``. Each chain takes 620 or 621 shift
 clocks, and the partition's four chains each form part of one of them (runs/015). ``laser_en`` stays low while
-``test_mode`` is high. The late change puts none of its flip-flops on the chains (runs/016).
+``test_mode`` is high. The late change puts none of its flip-flops on the chains (runs/017).
 
 The shift constraints time the scan ports against ``clk_core`` at 40 ns with 10 ns input and output delays. The
 constraints hold two modes, ``func`` and ``shift``. A capture cycle (``test_mode`` high, ``scan_en`` low) is not
@@ -402,8 +402,8 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
 
 Every pin list and report starts with a line that names its generator and the run, and these small text files are
 also copied into the repository's handoff/ folder. The target writes build/handoff/manifest.txt with the SHA-256 and
-size of each GDS, netlist and SPEF, and the run record copies it. runs/015 holds the manifest of the signed-off top
-and the partition.
+size of each GDS, netlist and SPEF, and the run record copies it. runs/017 holds the manifest of release 1.0 for
+both chip databases and the partition.
 
 Known limits
 ------------
@@ -413,9 +413,10 @@ Known limits
   top must have its hold checked again at the fast corner.
 * The partition starts at 54.96% utilization at placement against 53% (52.87% of its synthesized cells at the
   floorplan, runs/015). Its outline was fixed before the top was planned, and the top's locked die-area goal
-  counts it. It stays an open item of the sign-off.
+  counts it. Sized to 53%, the partition takes the die to 7.012 mm2, over that goal (runs/019). It stays an
+  open item of the sign-off.
 * The eight flip-flops of the late change (the four POLARITY bits and their copy per facet) are not on a scan
-  chain, and their scan inputs are tied low (runs/016). Faults on them are seen only through functional paths.
+  chain, and their scan inputs are tied low (runs/017). Faults on them are seen only through functional paths.
 * The hand-off timing reports are made by OpenSTA on the flat netlist that signoff exported from each final
   database, with signoff's parasitics of the corner. The top's reports time the partition through its Liberty
   view, so the partition's internal paths appear only in the partition's reports. The project's flat timing covers
@@ -426,6 +427,7 @@ Known limits
 * Power (42.78 mW on the workload) and clock slew (117 ps against 150 ps) are figures of the typical corner only
   (runs/015).
 * The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/015).
-* ``placid_rip_eco`` was built on the signed-off top from spare cells alone, touching 0.14% of the placed
-  instances with 0 router markers (runs/016). At that run it had not been through signoff, its GDS or the project's
-  checks, so the timing, IR and scan figures above are not yet measured on it.
+* ``placid_rip_eco`` was built on the signed-off top from 119 spare cells, touching 0.15% of the placed
+  instances with 0 router markers. It passes signoff with setup +0.280 ns, hold +0.006 ns, 0.44% IR drop and
+  42.64 mW on the workload with two beams inverted, and the own checks pass on it (runs/017). The figures above
+  that name runs/015 are the signed-off top's; its database in runs/017 is the same.

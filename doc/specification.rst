@@ -461,17 +461,20 @@ document, under POLARITY.
 The module is synthesized alone onto the spare cell types (XOR2, NAND2, NOR2, MUX2, INV, BUF and reset flip-flops
 without enable), so each register enable becomes a multiplexer. The patch on the routed top then takes every cell
 from the spare cluster beside ``lb_wdata``, reconnects the logic in front of ``lb_wdata`` and of the read-data
-registers of bits 3 to 0, and routes the changed nets again. It adds no logic cell, and the antenna diodes that the
-new nets need take the place of fill cells.
+registers of bits 3 to 0, and routes the changed nets again. The pin that takes the inverted word is the one
+nearest ``lb_wdata`` on the word bit or on a buffer of it, since some of the span fill's repair buffers also feed
+its own logic. A spare buffer takes the module's load on a register-file net that it would push over the fanout
+limit of 8. The patch adds no logic cell, and the antenna diodes that the new nets need take the place of fill
+cells.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, ECO on the signed-off top (runs/016)
+   * - figure, ECO on the signed-off top (runs/017)
      - value
    * - spare instances used
-     - 117
+     - 119
    * - new logic cells
      - 0
    * - antenna diodes added
@@ -479,7 +482,7 @@ new nets need take the place of fill cells.
    * - flip-flops for the new registers, from spares
      - 8 of 12
    * - placed instances touched
-     - 198 of 137,453 (0.14%, limit under 2%)
+     - 203 of 137,453 (0.15%, limit under 2%)
    * - router markers after the ECO
      - 0
 

@@ -49,6 +49,20 @@ database at 4 threads (the ECO stage 648 s, the GDS 20 min), and ``signoff --onl
     router markers after the ECO: 0
     eco touch count: PASS, 203 of 137453 placed instances touched (0.15%), limit 2.0%
 
+The whole run, ``signoff run signoff/placid_rip_eco.toml -j 6 --record``, then wrote the level's figures to
+runs/signoff.csv, and the ECO level's own checks passed on the same databases:
+
+::
+
+    SIGNOFF PASS placid_rip_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+    scan_flush: PASS, placid_rip, 8 chains intact
+    four_state: PASS, 14 outputs known during and after reset
+    clock_report: corner slow sinks 4613 insertion 3.0465 skew 0.3022
+    flat_timing: PASS, no negative slack and every driver annotated in 2 modes at 3 corners
+
+``lock`` is not applicable in that clone, and ``record`` only wrote the figures. :doc:`017-release` repeats the
+run with both checks.
+
 .. list-table::
    :header-rows: 1
 

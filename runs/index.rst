@@ -194,3 +194,30 @@ placement: 2,641 um (6,974,881 um2), 53.02% at placement.
      - \-
      - 0 router markers
      - 198 of 137,453 instances touched (0.14%)
+   * - :doc:`017-release`
+     - e6e027b
+     - all three levels, make signoff with signoff --release, own checks, hand-off (release 1.0)
+     - +0.290 top, +0.280 ECO
+     - 0
+     - +0.002 top, +0.006 ECO
+     - 0
+     - 0
+     - 500,294 um2 cells; ECO 203 of 137,453 instances touched (0.15%)
+   * - :doc:`018-eco-signoff-fixes`
+     - e6e027b
+     - placid_rip_eco, ECO rebuilt after its first signoff, signoff with --record
+     - +0.280
+     - 0
+     - +0.006
+     - \-
+     - 0
+     - 119 spare cells, 0 new cells
+   * - :doc:`019-partition-utilization`
+     - e6e027b
+     - both, placement with the partition at 53% (scratch settings, not kept)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - partition 52.92% placed, die 2,648 um (7.012 mm2)
