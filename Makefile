@@ -107,21 +107,23 @@ flat-timing:
 	scripts/flat_timing.sh
 
 utilization:
-	UTIL_TOP=$(OWN_TOP) UTIL_PARTITION=$(OWN_PARTITION) UTIL_STAGE_NAME=$(basename $(notdir $(OWN_TOP))) \
-	  openroad -no_init -no_splash -exit scripts/utilization.tcl
+	UTIL_TOP=$(OWN_TOP) UTIL_PARTITION=$(OWN_PARTITION) openroad -threads 1 -no_init -no_splash -exit scripts/utilization.tcl
 
 test-own-checks:
 	@set -e; for check in four_state scan_flush clock_report flat_timing utilization metal_fill; do tests/cases/$$check/run.sh; done
 
 # Both levels to GDS with their hand-off views, then signoff and the own checks on the final databases. Every
-# step runs, and the target fails if any of them failed.
-OWN_CHECKS = scan-flush-sort_network scan-flush-placid_rip four-state-final clock-report flat-timing utilization
+# step runs, and the target fails if any of them failed. Utilization reads the placed databases, because starting
+# utilization is defined at placement and the final ones also hold the tree, repair buffers and fill.
+OWN_CHECKS = scan-flush-sort_network scan-flush-placid_rip four-state-final clock-report flat-timing
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check OWN_TOP=$(BUILD_DIR)/placid_rip/final.odb \
 	    OWN_PARTITION=$(BUILD_DIR)/sort_network/final.odb || status=1; \
 	done; \
+	$(MAKE) --no-print-directory utilization OWN_TOP=$(BUILD_DIR)/placid_rip/place.odb \
+	  OWN_PARTITION=$(BUILD_DIR)/sort_network/place.odb || status=1; \
 	exit $$status
 
 # Every level from a clean checkout to GDS, the late change included, a trial router session on the top, then

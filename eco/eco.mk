@@ -166,9 +166,11 @@ eco-flat-timing:
 	  $(ECO_SIGNOFF_DIR)/layout/final.v $(ECO_PARTITION_SIGNOFF_DIR)/layout/final.v \
 	  $(ECO_SIGNOFF_DIR)/parasitics $(ECO_PARTITION_SIGNOFF_DIR)/parasitics
 
+# The change is made on the routed top and keeps its placement, outline, SRAMs and partition, so the level
+# has no placement of its own and starts at the placed top's utilization
 eco-utilization:
-	UTIL_TOP=$(ECO_LEVEL_DIR)/final.odb UTIL_PARTITION=$(BUILD_DIR)/sort_network/final.odb UTIL_STAGE_NAME=eco \
-	  openroad -no_init -no_splash -exit $(PROJECT_DIR)/scripts/utilization.tcl
+	UTIL_TOP=$(BUILD_DIR)/placid_rip/place.odb UTIL_PARTITION=$(BUILD_DIR)/sort_network/place.odb \
+	  openroad -threads 1 -no_init -no_splash -exit $(PROJECT_DIR)/scripts/utilization.tcl
 
 eco-own-checks:
 	@status=0; \

@@ -1,17 +1,13 @@
-# Utilization of the top and the partition
+# Starting utilization of the top and the partition
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set top_file $root/build/placid_rip/final.odb
+set top_file $root/build/placid_rip/place.odb
 if {[info exists ::env(UTIL_TOP)] && $::env(UTIL_TOP) ne ""} {
   set top_file $::env(UTIL_TOP)
 }
-set partition_file $root/build/sort_network/final.odb
+set partition_file $root/build/sort_network/place.odb
 if {[info exists ::env(UTIL_PARTITION)] && $::env(UTIL_PARTITION) ne ""} {
   set partition_file $::env(UTIL_PARTITION)
-}
-set stage ""
-if {[info exists ::env(UTIL_STAGE_NAME)] && $::env(UTIL_STAGE_NAME) ne ""} {
-  set stage " at $::env(UTIL_STAGE_NAME)"
 }
 
 proc fail {reason} {
@@ -44,8 +40,18 @@ proc measure {level file} {
     fail "$level in $file has no core area"
   }
 
+  # Refuse a routed database, whose tree, repair buffers and spare changes would count as placed cells
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      fail "$level in $file is routed (net [$net getName] has wires), give the placed database"
+    }
+  }
+
+  # Count every core cell but fill and decap as a cell, as the floorplan check does, so antenna diodes and
+  # tap cells count. Macros differ: the floorplan check takes each whole outline and this script only its
+  # part inside the core, which is the same while the flow keeps every macro inside the core.
   set figures [dict create level $level block $block core $core die $die dbu $dbu \
-    sram_area 0.0 partition_area 0.0 partitions 0 srams 0 pads 0 ring 0 \
+    sram_area 0.0 partition_area 0.0 partitions 0 srams 0 pads 0 ring 0 unplaced 0 \
     cells {0 0.0} fill {0 0.0} decap {0 0.0} tap {0 0.0} antenna {0 0.0}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -64,14 +70,20 @@ proc measure {level file} {
       }
     } elseif {[string match sg13g2_decap* $name]} {
       set group decap
-    } elseif {[string match sg13g2_fill* $name] || $type eq "CORE_SPACER"} {
+    } elseif {[string match sg13g2_fill* $name]} {
       set group fill
-    } elseif {[string match sg13g2_antenna* $name] || $type eq "CORE_ANTENNACELL"} {
-      set group antenna
-    } elseif {$type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
-      set group tap
     } elseif {[$master isCore]} {
       set group cells
+      if {![$inst isPlaced]} {
+        dict incr figures unplaced
+      }
+      if {$type eq "CORE_ANTENNACELL"} {
+        lassign [dict get $figures antenna] count total
+        dict set figures antenna [list [incr count] [expr {$total + $size}]]
+      } elseif {$type eq "CORE_WELLTAP"} {
+        lassign [dict get $figures tap] count total
+        dict set figures tap [list [incr count] [expr {$total + $size}]]
+      }
     }
     if {[info exists group]} {
       lassign [dict get $figures $group] count total
@@ -83,6 +95,9 @@ proc measure {level file} {
   if {$cell_count == 0} {
     fail "$level in $file has no standard cells"
   }
+  if {[dict get $figures unplaced] > 0} {
+    fail "$level in $file has [dict get $figures unplaced] of $cell_count cells unplaced, give the placed database"
+  }
 
   # Print the level's row
   set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
@@ -90,13 +105,14 @@ proc measure {level file} {
   dict set figures cell_area $cell_area
   dict set figures core_area $core_area
   dict set figures macro_area $macro_area
+  dict set figures starting [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   puts [format "%-13s %6.1f x %6.1f %12.1f %12.1f %12.1f %7.2f%% %7.2f%%" $level \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $core_area $macro_area $cell_area \
-    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] [dict get $figures starting]]
   return $figures
 }
 
-puts "utilization$stage of $top_file and $partition_file"
+puts "utilization at placement of $top_file and $partition_file"
 puts [format "%-13s %15s %12s %12s %12s %8s %8s" level "die (um)" "core (um2)" "macros (um2)" "cells (um2)" cells% starting%]
 set top [measure placid_rip $top_file]
 set partition [measure sort_network $partition_file]
@@ -113,12 +129,17 @@ foreach figures [list $top $partition] {
     [lindex [dict get $figures cells] 0] [dict get $figures srams] [dict get $figures sram_area] \
     [dict get $figures partitions] [dict get $figures partition_area]]
   puts "$level: $blockages placement blockages and [llength [$block getObstructions]] obstructions, not counted as macros"
-  foreach group {fill decap tap antenna} {
+  foreach group {antenna tap} {
+    lassign [dict get $figures $group] count size
+    lappend counted [format "%s %d (%.1f um2)" $group $count $size]
+  }
+  puts "$level: physical-only cells counted in the cell area: [join $counted {, }]"
+  foreach group {fill decap} {
     lassign [dict get $figures $group] count size
     lappend physical [format "%s %d (%.1f um2)" $group $count $size]
   }
   puts "$level: physical-only cells left out of the cell area: [join $physical {, }]"
-  unset physical
+  unset counted physical
   puts "$level: [dict get $figures pads] pads and [dict get $figures ring] corner, filler and bond pad cells in the ring, not counted"
 }
 
@@ -181,8 +202,26 @@ if {$die_from_utilization >= $die_side - 10.0} {
 }
 puts "placid_rip die set by $setter, on this database's cells"
 
-puts [format "utilization: PASS, placid_rip %.2f%% starting, %.2f%% cells; sort_network %.2f%% cells; die %.1f um set by %s (a report, no limit judged)" \
-  [expr {100.0 * ([dict get $top cell_area] + [dict get $top macro_area]) / [dict get $top core_area]}] \
-  [expr {100.0 * [dict get $top cell_area] / ([dict get $top core_area] - [dict get $top macro_area])}] \
-  [expr {100.0 * [dict get $partition cell_area] / ([dict get $partition core_area] - [dict get $partition macro_area])}] \
-  $die_side [string trim [lindex [split $setter (] 0]]]
+# Judge both levels against the specification's 53% starting utilization, 0.2 points either way
+set target 53.0
+set tolerance 0.2
+set low [expr {$target - $tolerance}]
+set high [expr {$target + $tolerance}]
+set outside {}
+set judged {}
+foreach figures [list $top $partition] {
+  set level [dict get $figures level]
+  set starting [dict get $figures starting]
+  set within [expr {$starting >= $low && $starting <= $high}]
+  puts [format "%s: starting utilization %.2f%% at placement, %s %.1f to %.1f%%" $level $starting \
+    [expr {$within ? "within" : "outside"}] $low $high]
+  lappend judged [format "%s %.2f%%" $level $starting]
+  if {!$within} {
+    lappend outside [format "%s %.2f%%" $level $starting]
+  }
+}
+if {[llength $outside] > 0} {
+  fail [format "%s starting at placement, outside %.1f +/- %.1f%%" [join $outside " and "] $target $tolerance]
+}
+puts [format "utilization: PASS, %s starting at placement, within %.1f +/- %.1f%%; die %.1f um set by %s" \
+  [join $judged " and "] $target $tolerance $die_side [string trim [lindex [split $setter (] 0]]]

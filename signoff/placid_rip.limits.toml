@@ -90,9 +90,9 @@ driver = "sg13g2_buf_4"
 load_ff = 5000
 
 [[goal]]
-figure = "die_area_um2"        # square die at 53% starting utilization: 6,987,139 um2 at RTL freeze
-min = 6950000
-max = 7000000
+figure = "die_area_um2"        # square die, both levels at 53% starting utilization: 7,012,000 um2
+min = 6990000
+max = 7035000
 
 [[goal]]
 figure = "bench_facet_cycles"  # worst facet of the workload, core cycles

@@ -110,10 +110,13 @@ if {$design eq "placid_rip"} {
     -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_left $core_low $core_right $core_high]
 } else {
-  # Square core at the starting utilization
-  set side [expr {sqrt($cell_area / $utilization)}]
-  set core_width [snap_up $side $site_width]
-  set core_height [snap_up $side $row_height]
+  # Core at the starting utilization of the expected placed area: the synthesized cells grown by what
+  # placement adds in buffers, scan gates and ties. Whole rows to about a square, then the width in
+  # sites that gives the area, since one row more or less moves a core of 600 um by 0.3 points.
+  set placed_area [expr {$cell_area * (1.0 + $::env(PLACEMENT_AREA_GROWTH) / 100.0)}]
+  report_line $report expected_placed_area_um2 $placed_area
+  set core_height [snap_up [expr {sqrt($placed_area / $utilization)}] $row_height]
+  set core_width [snap_up [expr {$placed_area / $utilization / $core_height}] $site_width]
   set margin $::env(CORE_MARGIN)
   set core_left [snap_up $margin $site_width]
   set core_low [snap_up $margin $row_height]
@@ -136,9 +139,7 @@ report_line $report core_height_um [dbu_to_um [$core dy]]
 report_line $report core_area_um2 $core_area
 report_line $report starting_utilization_pct \
   [expr {100.0 * ($cell_area + $macro_area + $partition_area) / $core_area}]
-if {$design eq "placid_rip"} {
-  report_line $report expected_utilization_pct [expr {100.0 * ($placed_area + $macro_area + $partition_area) / $core_area}]
-}
+report_line $report expected_utilization_pct [expr {100.0 * ($placed_area + $macro_area + $partition_area) / $core_area}]
 close $report
 puts [exec cat $::env(LEVEL_DIR)/floorplan.rpt]
 

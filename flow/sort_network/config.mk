@@ -13,7 +13,12 @@ export FAST_LIB_FILES = $(STDCELL_FAST_LIB)
 export TYP_LIB_FILES = $(STDCELL_TYP_LIB)
 
 # Floorplan
+# Placement adds buffers, scan gates and ties to the synthesized cells: 193,194 um2 were placed against
+# the floorplan's 185,844 um2 (3.96%) in release 1.0's build, and 3.99% in the trial at 51%
 export CORE_UTILIZATION = 53
+export PLACEMENT_AREA_GROWTH = 4.0
+export UTILIZATION_BELOW = 0.2
+export UTILIZATION_ABOVE = 0.2
 export CORE_MARGIN = 4.8
 export PIN_LAYER_WEST = Metal3
 export PIN_LAYER_SOUTH = Metal4
