@@ -263,6 +263,14 @@ it has seen the release through a synchronizer of its own clock. In ``test_mode`
 ``rst_n`` straight through and the soft resets are held off, so that shifting never fires a reset, and ``rst_n`` is
 held high in ``shift``.
 
+A reset synchronizer asserts its output as soon as its input asserts, without a clock. In the functional mode it
+releases the output at the second rising edge of its own clock after the input is released, since the release
+passes its two stages one edge apart. An input released close to an edge can be taken one edge later. Each side of
+a pixel FIFO synchronizes the AND of ``rst_readout_core_n`` and ``rst_pix_n``, which is released with
+``rst_pix_n``. The read side therefore leaves reset at the second rising ``pix_clk`` edge after ``rst_pix_n`` is
+released (the fourth after ``rst_readout_core_n`` is released), and the write side at the second rising
+``clk_core`` edge after it. In ``test_mode`` both sides follow ``rst_n`` without a clock.
+
 The interlock acts without a clock. ``laser_en`` is one gate in the wrapper ``laser_gate``, the AND of the enable
 register, the raw ``interlock`` input and NOT ``test_mode``, bounded pad to pad by the 8.0 ns maximum delay. A low
 ``interlock`` also clears the enable register and sets INTERLOCK_OPENED through their asynchronous pins, released
