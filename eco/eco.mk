@@ -93,6 +93,8 @@ synth-placid_rip_eco: $(ECO_LEVEL_DIR)/synth.v
 # DEF and parasitics with the top's own final stage. The top's settings apply, in a work folder of its own.
 # The thread count is fixed, since the detailed router's result depends on it and a rerun must repeat the change.
 ECO_NUM_CORES = 4
+# A spare antenna diode serves a pin within this reach, so that its stub stays on the lowest metals
+ECO_DIODE_REACH = 20
 eco_session = $(call flow_logged,$(ECO_LEVEL_DIR)/logs/$(1).log,$(1) placid_rip_eco,\
   $(call flow_orfs,placid_rip) WORK_HOME=$(ECO_LEVEL_DIR)/orfs BUILD_ROOT=$(BUILD_DIR) NUM_CORES=$(ECO_NUM_CORES) run \
   RUN_SCRIPT=$(FLOW_DIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) \
@@ -103,8 +105,8 @@ eco_session = $(call flow_logged,$(ECO_LEVEL_DIR)/logs/$(1).log,$(1) placid_rip_
 $(ECO_LEVEL_DIR)/eco_inversion.odb: $(ECO_NETLIST) $(FLOW_DIR)/scripts/eco_inversion.tcl \
     $(FLOW_STAGE_COMMON) $(FLOW_DIR)/placid_rip/config.mk
 	@test -f $(ECO_START) || { echo "eco: no start database at $(ECO_START)"; exit 1; }
-	@$(call eco_session,eco_inversion,$(ECO_START),$@,ECO_NETLIST=$(ECO_NETLIST))
-	@grep -E "^(cells used|spare cells used|nets created|on global routes|antenna|router markers|scan)" $(ECO_LEVEL_DIR)/eco_inversion.rpt
+	@$(call eco_session,eco_inversion,$(ECO_START),$@,ECO_NETLIST=$(ECO_NETLIST) ECO_DIODE_REACH=$(ECO_DIODE_REACH))
+	@grep -E "^(cells used|spare cells used|nets created|on global routes|antenna|cells added|router markers|scan)" $(ECO_LEVEL_DIR)/eco_inversion.rpt
 
 $(ECO_LEVEL_DIR)/final.odb: $(ECO_LEVEL_DIR)/eco_inversion.odb $(FLOW_DIR)/scripts/final.tcl $(FLOW_STAGE_COMMON)
 	@$(call eco_session,final,$<,$@)

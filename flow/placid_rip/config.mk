@@ -113,7 +113,7 @@ export SCAN_PARTITION_DB = $(BUILD_ROOT)/sort_network/place.odb
 # selected by beam and buffered to 64 loads, four register bits and their copy per facet
 # with their write and read logic, all with half again as margin
 export SPARE_CELLS = sg13g2_xor2_1 96 sg13g2_mux2_1 12 sg13g2_nand2_1 12 sg13g2_nor2_1 12 \
-  sg13g2_inv_1 12 sg13g2_buf_1 12 sg13g2_sdfrbp_1 12
+  sg13g2_inv_1 12 sg13g2_buf_1 12 sg13g2_sdfrbp_1 12 sg13g2_antennanp 12
 export SPARE_NEAR_MACROS = *u_line_buffer_0* *u_line_buffer_1* *u_line_buffer_2* *u_line_buffer_3*
 export SPARE_NEAR_PINS = A_DIN*
 export SPARE_CLOCK = u_pad_clk_core/p2c
@@ -121,6 +121,16 @@ export SPARE_RESET = rst_core_n
 export SPARE_TIE_LOADS = 8
 export SPARE_CLUSTER_WIDTH = 120
 export SPARE_NEAR_CELLS = *u_line_reader/lb_wdata*
+# Spare antenna diodes beside the far ends of the change's long nets: the register file's read data and
+# strobe registers, the register data bits of the polarity field and the merge's fill-line registers.
+# With the cluster's twelve, 28 in all against the six diodes that release 1.0's ECO added.
+export SPARE_DIODES_BESIDE = \
+  u_spi_regs/u_registers/read_data[0] 1 u_spi_regs/u_registers/read_data[1] 1 \
+  u_spi_regs/u_registers/read_data[2] 1 u_spi_regs/u_registers/read_data[3] 1 \
+  u_spi_regs/u_registers/data[0] 1 u_spi_regs/u_registers/data[1] 1 \
+  u_spi_regs/u_registers/data[2] 1 u_spi_regs/u_registers/data[3] 1 \
+  u_spi_regs/u_registers/write_strobe 2 u_spi_regs/u_registers/read_strobe 1 \
+  u_merge/fill_line_beam[0] 2 u_merge/fill_line_beam[1] 2 u_merge/fill_line_valid 1
 
 # Clock tree: own trunk down the west channel and spines along the channels, leaf
 # trees by the tool under each tap
@@ -151,6 +161,18 @@ export OUTPUT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_buf_1
 # Extracted, the outputs came 0.1 to 0.16 ns below their placement estimate of hold at the fast corner
 export OUTPUT_HOLD_MARGIN = 0.25
 
+
+# SRAM input hold on the routed, extracted database at the fast corner, on the SRAM pins alone: 20 ps
+# beyond the clock uncertainty, and 30 ps more because sign-off's fast extraction read release 1.0's worst
+# SRAM hold 20 ps below the flow's
+export SRAM_PIN_GROUPS = data {A_DIN* B_DIN*} address {A_ADDR* B_ADDR*} \
+  enables {A_MEN A_WEN A_REN A_BM* B_MEN B_WEN B_REN B_BM*}
+export ECO_SRAM_HOLD_CELL = sg13g2_dlygate4sd1_1
+export ECO_SRAM_HOLD_MARGIN = 0.05
+# After the tree, on placement estimates, with room for the 0.1 ns that extraction took off in release 1.0
+export CTS_SRAM_HOLD_MARGIN = 0.15
+export ECO_SRAM_SETUP_MARGIN = 0.5
+export ECO_SRAM_HOLD_MAX_CELLS = 3
 
 # Routing: the edge bins' read data runs 300 um to the binner, and extracted these nets reached 90 fF
 # against the SRAM output's 64 fF, twice the global-route figure, so long nets get buffers at 250 um

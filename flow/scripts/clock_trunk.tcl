@@ -33,7 +33,7 @@ proc placeable {x y} {
           [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
           [list [expr {$y - $y0}] $x [expr {$y0 - 2 * $margin}]] \
           [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
         set moved 1
       }
     }

@@ -123,6 +123,20 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 \
 detailed_placement
 check_placement -verbose
 
+# Hold at the SRAM inputs, pin by pin, to a margin that holds once the wires are extracted. The repair
+# above stops on the pixel outputs, which the output stage sets later, and can leave these pins short.
+if {[info exists ::env(SRAM_PIN_GROUPS)]} {
+  source $::env(FLOW_SCRIPTS)/sram_hold_repair.tcl
+  estimate_parasitics -placement
+  report_sram_hold "after the tree"
+  repair_sram_hold $::env(ECO_SRAM_HOLD_CELL) $::env(CTS_SRAM_HOLD_MARGIN) $::env(ECO_SRAM_SETUP_MARGIN) \
+    $::env(ECO_SRAM_HOLD_MAX_CELLS) sram_hold
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_sram_hold "after the SRAM repair"
+}
+
 # Report the tree and the slack
 estimate_parasitics -placement
 report_cts -out_file $::env(LEVEL_DIR)/cts_tree.rpt

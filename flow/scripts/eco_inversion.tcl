@@ -272,60 +272,8 @@ proc anchor_points {name} {
 # New cell in place of the fill cells nearest a point, when no spare is left
 proc place_new {name master point} {
   global block
-  set width [$master getWidth]
-  set best {}
-  for {set window 20000} {$best eq "" && $window <= 320000} {set window [expr {$window * 2}]} {
-    set rows {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {abs($x - [lindex $point 0]) < $window && abs($y - [lindex $point 1]) < $window} {
-        dict lappend rows $y [list $x [[$inst getMaster] getWidth] $inst]
-      }
-    }
-    foreach y [dict keys $rows] {
-      set run {}
-      set run_end -1
-      foreach fill [lsort -integer -index 0 [dict get $rows $y]] {
-        lassign $fill x fill_width inst
-        if {$x != $run_end} {
-          set run {}
-        }
-        lappend run $fill
-        set run_end [expr {$x + $fill_width}]
-        set start [lindex $run 0 0]
-        while {$run_end - $start >= $width} {
-          set cost [distance [list [expr {$start + $width / 2}] $y] $point]
-          if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $start $y [lmap item $run {lindex $item 2}]]
-          }
-          set run [lrange $run 1 end]
-          if {[llength $run] == 0} {
-            break
-          }
-          set start [lindex $run 0 0]
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "no room for $name near [dbu_to_um [lindex $point 0]] [dbu_to_um [lindex $point 1]] um"
-  }
-  lassign $best cost x y fills
-  set orient [[lindex $fills 0] getOrient]
-  set used 0
-  foreach fill $fills {
-    if {$used < $width} {
-      incr used [[$fill getMaster] getWidth]
-      odb::dbInst_destroy $fill
-    }
-  }
   set inst [odb::dbInst_create $block $master [db_name $name]]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  place_in_fill $inst $point
   return $inst
 }
 
@@ -642,31 +590,81 @@ set route_args [list -output_drc $::env(LEVEL_DIR)/eco_inversion_drc.rpt -droute
   -verbose 1]
 detailed_route {*}$route_args
 
-# Diodes beside the gates that the long new nets leave above their antenna ratio, each in place of fill
+# Antenna diodes for the gates that the long new nets leave above their antenna ratio: the nearest free
+# spare diode within ECO_DIODE_REACH of the pin, whose tie net is routed afresh, or a new diode in place
+# of fill where no spare is that close
 set diode_master [find_master [lindex $::env(DIODE_CELL) 0]]
 set diode_pin [lindex $::env(DIODE_CELL) 1]
+set diode_reach [um_to_dbu $::env(ECO_DIODE_REACH)]
+set spare_diodes {}
+if {[dict exists $spares [$diode_master getName]]} {
+  set spare_diodes [dict get $spares [$diode_master getName]]
+}
+note "spare diodes free at the start: [llength $spare_diodes]"
 set diodes 0
+set new_diodes 0
 set antenna_report $::env(LEVEL_DIR)/eco_inversion_antennas.rpt
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas -report_file $antenna_report] > 0} {incr round} {
   global_route -start_incremental
+
+  # Pins of each net over its ratio
+  set violations {}
   foreach line [split [exec cat $antenna_report] "\n"] {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
       set net [$block findNet $name]
     } elseif {[regexp {^\s+Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst_name pin]} {
-      set diode [place_new ECO_ANTENNA_$diodes $diode_master [inst_centre [$block findInst $inst_name]]]
-      [$diode findITerm $diode_pin] connect $net
-      incr diodes
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      dict lappend violations [$net getName] [list $net $inst_name $pin]
     }
   }
-  filler_placement -prefix ECO_FILL_${round}_ $::env(FILL_CELLS)
+
+  # One diode a net a round: the free spare nearest any of its pins, or a new one at its first pin
+  dict for {name pins} $violations {
+    set best ""
+    foreach record $pins {
+      lassign $record net inst_name pin
+      set pin_point [inst_centre [$block findInst $inst_name]]
+      foreach spare $spare_diodes {
+        set cost [distance [inst_centre $spare] $pin_point]
+        if {$cost <= $diode_reach && ($best eq "" || $cost < [lindex $best 0])} {
+          set best [list $cost $spare $inst_name $pin]
+        }
+      }
+    }
+    lassign [lindex $pins 0] net inst_name pin
+    if {$best ne ""} {
+      lassign $best cost diode inst_name pin
+      set spare_diodes [lsearch -all -inline -not -exact $spare_diodes $diode]
+      lappend used_spares $diode
+      $diode setDoNotTouch 0
+      set tie_net [[$diode findITerm $diode_pin] getNet]
+      reconnect [$diode findITerm $diode_pin] $net
+      if {[$tie_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$tie_net getWire]
+      }
+      note [format "antenna: %s (%d pins over) takes spare %s, %.1f um from %s/%s" $name [llength $pins] \
+        [$diode getName] [dbu_to_um $cost] $inst_name $pin]
+    } else {
+      set diode [place_new ECO_ANTENNA_$new_diodes $diode_master [inst_centre [$block findInst $inst_name]]]
+      [$diode findITerm $diode_pin] connect $net
+      lappend new_cells $diode
+      incr new_diodes
+      note "antenna: $name ([llength $pins] pins over) takes a new diode [$diode getName] at $inst_name/$pin,\
+        no free spare within $::env(ECO_DIODE_REACH) um of its pins"
+    }
+    incr diodes
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {$new_diodes > 0} {
+    filler_placement -prefix ECO_FILL_${round}_ $::env(FILL_CELLS)
+  }
   global_connect
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 }
-note "antenna diodes added: $diodes"
+note "antenna diodes connected: $diodes, [expr {$diodes - $new_diodes}] of them spares and $new_diodes new"
+note "cells added by the ECO: [llength $new_cells], so the change is [expr {[llength $new_cells] == 0 ? "metal-only" : "not metal-only"}]"
 
 # Markers of the last router run, antennas left, and every net routed
 set markers 0

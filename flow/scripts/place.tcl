@@ -126,6 +126,85 @@ if {[info exists ::env(SPARE_NEAR_CELLS)]} {
   }
 }
 
+# Spare antenna diodes beside the registers at the far ends of the late change's long nets, where a
+# metal-only ECO can take one within a few sites of the pin that needs it. Each input is held low by a
+# tie cell shared with nearby diodes, as the cluster's spares are.
+if {[info exists ::env(SPARE_DIODES_BESIDE)]} {
+  set diode_master [find_master [lindex $::env(DIODE_CELL) 0]]
+  set tie_master [find_master [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+  set tie_pin [lindex $::env(TIELO_CELL_AND_PORT) 1]
+  set diodes {}
+  set diode_ties {}
+  foreach {prefix count} $::env(SPARE_DIODES_BESIDE) {
+    set escaped [string map {[ \\[ ] \\]} $prefix]
+    set targets {}
+    foreach inst [$block getInsts] {
+      if {[string equal -length [string length $escaped] $escaped [$inst getName]]} {
+        lappend targets $inst
+      }
+    }
+    if {[llength $targets] != 1} {
+      error "[llength $targets] instances start with $prefix"
+    }
+    set target [lindex $targets 0]
+    for {set i 0} {$i < $count} {incr i} {
+      set diode [odb::dbInst_create $block $diode_master "$::env(SPARE_PREFIX)diode_[llength $diodes]_[$diode_master getName]"]
+      $diode setOrient [$target getOrient]
+      $diode setLocation {*}[$target getLocation]
+      $diode setPlacementStatus PLACED
+      lappend diodes [list $diode $target]
+    }
+  }
+
+  # Share a tie among the diodes of one spot
+  set tie_reach [um_to_dbu 40]
+  set ties {}
+  foreach record $diodes {
+    set diode [lindex $record 0]
+    lassign [$diode getLocation] x y
+    set tie_net ""
+    foreach tie $ties {
+      lassign $tie tie_x tie_y net loads
+      if {abs($tie_x - $x) + abs($tie_y - $y) <= $tie_reach && $loads < $::env(SPARE_TIE_LOADS)} {
+        set tie_net $net
+        break
+      }
+    }
+    if {$tie_net eq ""} {
+      set tie [odb::dbInst_create $block $tie_master "$::env(SPARE_PREFIX)tie_diode_[llength $ties]"]
+      $tie setOrient [$diode getOrient]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block "$::env(SPARE_PREFIX)low_diode_[llength $ties]"]
+      [$tie findITerm $tie_pin] connect $tie_net
+      lappend ties [list $x $y $tie_net 0]
+      lappend diode_ties $tie
+    }
+    [$diode findITerm [lindex $::env(DIODE_CELL) 1]] connect $tie_net
+    set ties [lmap tie $ties {expr {[lindex $tie 2] eq $tie_net ? [lreplace $tie 3 3 [expr {[lindex $tie 3] + 1}]] : $tie}}]
+  }
+
+  # Legalize them beside their registers, then hold them there
+  detailed_placement
+  check_placement -verbose
+  foreach inst [concat [lmap record $diodes {lindex $record 0}] $diode_ties] {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  global_connect
+  set farthest 0.0
+  foreach record $diodes {
+    lassign $record diode target
+    set box [$diode getBBox]
+    set target_box [$target getBBox]
+    set gap [expr {max(0, [$target_box xMin] - [$box xMax], [$box xMin] - [$target_box xMax]) \
+      + max(0, [$target_box yMin] - [$box yMax], [$box yMin] - [$target_box yMax])}]
+    set farthest [expr {max($farthest, [dbu_to_um $gap])}]
+  }
+  puts [format "spare diodes: %d beside %d registers on %d ties, the farthest %.2f um from its register" \
+    [llength $diodes] [llength [lsort -unique [lmap record $diodes {lindex $record 1}]]] [llength $ties] $farthest]
+}
+
 # Report timing at the slow corner
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/timing_report.tcl

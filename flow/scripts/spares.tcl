@@ -58,44 +58,61 @@ proc place_spare {inst} {
   set cursor [expr {$cursor + $width}]
 }
 
+# Spread the antenna diodes evenly through the cluster, so that every spare gate has one a few sites away
+set order {}
+set diodes {}
+foreach {master_name count} $::env(SPARE_CELLS) {
+  for {set i 0} {$i < $count} {incr i} {
+    if {$master_name eq [lindex $::env(DIODE_CELL) 0]} {
+      lappend diodes $master_name
+    } else {
+      lappend order $master_name
+    }
+  }
+}
+set step [expr {([llength $order] + [llength $diodes]) / double(max(1, [llength $diodes]))}]
+for {set i 0} {$i < [llength $diodes]} {incr i} {
+  set order [linsert $order [expr {int(($i + 0.5) * $step)}] [lindex $diodes $i]]
+}
+
 set report [open $::env(LEVEL_DIR)/spares.rpt w]
 set tie_net ""
 set tie_loads 0
 set spare_index 0
-foreach {master_name count} $::env(SPARE_CELLS) {
+foreach master_name $order {
   set master [find_master $master_name]
-  for {set i 0} {$i < $count} {incr i} {
-    set inst [odb::dbInst_create $block $master "$::env(SPARE_PREFIX)${spare_index}_$master_name"]
-    incr spare_index
-    place_spare $inst
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
-        continue
-      }
-      switch [$mterm getName] {
-        CLK { $iterm connect $clock_net }
-        RESET_B { $iterm connect $reset_net }
-        default {
-          # Hold each input low from a tie cell shared by a few pins
-          if {$tie_net eq "" || $tie_loads >= $::env(SPARE_TIE_LOADS)} {
-            set tie [odb::dbInst_create $block $tie_master "$::env(SPARE_PREFIX)tie_$spare_index"]
-            place_spare $tie
-            set tie_net [odb::dbNet_create $block "$::env(SPARE_PREFIX)low_$spare_index"]
-            [$tie findITerm $tie_pin] connect $tie_net
-            set tie_loads 0
-          }
-          $iterm connect $tie_net
-          incr tie_loads
-        }
-      }
+  set inst [odb::dbInst_create $block $master "$::env(SPARE_PREFIX)${spare_index}_$master_name"]
+  incr spare_index
+  place_spare $inst
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+      continue
     }
-    # Keep the optimizer off the logic spares. Flops stay free, since the clock tree
-    # builder stops on a dont_touch register.
-    if {![is_flop $master]} {
-      set_dont_touch [get_cells [$inst getName]]
+    switch [$mterm getName] {
+      CLK { $iterm connect $clock_net }
+      RESET_B { $iterm connect $reset_net }
+      default {
+        # Hold each input low from a tie cell shared by a few pins
+        if {$tie_net eq "" || $tie_loads >= $::env(SPARE_TIE_LOADS)} {
+          set tie [odb::dbInst_create $block $tie_master "$::env(SPARE_PREFIX)tie_$spare_index"]
+          place_spare $tie
+          set tie_net [odb::dbNet_create $block "$::env(SPARE_PREFIX)low_$spare_index"]
+          [$tie findITerm $tie_pin] connect $tie_net
+          set tie_loads 0
+        }
+        $iterm connect $tie_net
+        incr tie_loads
+      }
     }
   }
+  # Keep the optimizer off the logic spares. Flops stay free, since the clock tree
+  # builder stops on a dont_touch register.
+  if {![is_flop $master]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+foreach {master_name count} $::env(SPARE_CELLS) {
   report_line $report $master_name $count
 }
 report_line $report rows_used [expr {$row_index + 1}]

@@ -147,3 +147,62 @@ proc centroid {pattern} {
   }
   return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}] $count]
 }
+
+# Put a cell in place of the fill cells nearest a point, with their row's orientation. Fill cells stand
+# wherever a routed database has room, so an ECO needs no legalization that would move other cells.
+proc place_in_fill {inst point} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  for {set window 20000} {$best eq "" && $window <= 320000} {set window [expr {$window * 2}]} {
+    set rows {}
+    foreach fill [$block getInsts] {
+      if {[[$fill getMaster] getType] ne "CORE_SPACER"} {
+        continue
+      }
+      lassign [$fill getLocation] x y
+      if {abs($x - [lindex $point 0]) < $window && abs($y - [lindex $point 1]) < $window} {
+        dict lappend rows $y [list $x [[$fill getMaster] getWidth] $fill]
+      }
+    }
+    foreach y [dict keys $rows] {
+      set run {}
+      set run_end -1
+      foreach fill [lsort -integer -index 0 [dict get $rows $y]] {
+        lassign $fill x fill_width fill_inst
+        if {$x != $run_end} {
+          set run {}
+        }
+        lappend run $fill
+        set run_end [expr {$x + $fill_width}]
+        set start [lindex $run 0 0]
+        while {$run_end - $start >= $width} {
+          set cost [expr {abs($start + $width / 2 - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $start $y [lmap item $run {lindex $item 2}]]
+          }
+          set run [lrange $run 1 end]
+          if {[llength $run] == 0} {
+            break
+          }
+          set start [lindex $run 0 0]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no room for [$inst getName] near [dbu_to_um [lindex $point 0]] [dbu_to_um [lindex $point 1]] um"
+  }
+  lassign $best cost x y fills
+  set orient [[lindex $fills 0] getOrient]
+  set used 0
+  foreach fill $fills {
+    if {$used < $width} {
+      incr used [[$fill getMaster] getWidth]
+      odb::dbInst_destroy $fill
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
