@@ -75,8 +75,6 @@ if {[info exists ::env(CLOCK_SINK_REACH)]} {
     }
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set far {}
-    set x_sum 0
-    set y_sum 0
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal] || [$master isBlock] || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
@@ -84,18 +82,37 @@ if {[info exists ::env(CLOCK_SINK_REACH)]} {
       }
       lassign [[$iterm getInst] getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-        lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        incr x_sum $x
-        incr y_sum $y
+        lappend far [list $x $y [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
       }
     }
-    if {[llength $far] == 0} {
-      continue
+
+    # Far sinks can lie on both sides of the tree buffer: group them by half the reach around the first
+    # of each group, so that no new buffer sits between two groups
+    while {[llength $far] > 0} {
+      lassign [lindex $far 0] first_x first_y
+      set group {}
+      set rest {}
+      foreach item $far {
+        lassign $item x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach / 2} {
+          lappend group $item
+        } else {
+          lappend rest $item
+        }
+      }
+      set far $rest
+      set count [llength $group]
+      set x_sum 0
+      set y_sum 0
+      foreach item $group {
+        incr x_sum [lindex $item 0]
+        incr y_sum [lindex $item 1]
+      }
+      insert_buffer -buffer_cell $reach_buffer -load_pins [lmap item $group {lindex $item 2}] \
+        -buffer_name clock_reach_$added -net_name clock_reach_$added \
+        -location [list [dbu_to_um [expr {$x_sum / $count}]] [dbu_to_um [expr {$y_sum / $count}]]]
+      incr added
     }
-    set count [llength $far]
-    insert_buffer -buffer_cell $reach_buffer -load_pins $far -buffer_name clock_reach_$added \
-      -net_name clock_reach_$added -location [list [dbu_to_um [expr {$x_sum / $count}]] [dbu_to_um [expr {$y_sum / $count}]]]
-    incr added
   }
   puts "clock reach: $added buffers for sinks over $::env(CLOCK_SINK_REACH) um from their tree buffer"
 }
