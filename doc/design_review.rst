@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 and the plan. Each of them worked concrete cases through it, recomputed its budgets against the kit's Liberty and LEF
 files, and reported only faults shown by a failing case. A second review of the plan later added the cases S1 to S5,
 and a review of the closure and late-change plan after the first full pass added L1 and E1 to E5. E6 was added
-when the late change was specified. The plan was changed as stated below, and each row names the test or run that
+when the late change was specified, and E7 to E9 for release 1.1, from the open items of release 1.0. The plan was changed as stated below, and each row names the test or run that
 covers it.
 
 First review
@@ -214,6 +214,38 @@ Closure and late-change review
      - ECO bench runs ``polarity_workload`` (beams 0 and 2 inverted, start delays up to 120 pixel clocks),
        ``polarity_interlock`` (interlock opened in mid-line with beams 1 and 2 inverted) and
        ``overflow+underrun+interlock``, whose underrun test runs with every beam inverted (runs/017)
+
+   * - E7
+     - serious
+     - The top's die-area goal (6.95 to 7.00 mm2) was set from the partition's outline at RTL freeze, when
+       ``sort_network`` was sized at 53% of its synthesized cells and placed at 54.96%. A partition at 53% placed
+       takes the die to 2,648 um (7.012 mm2), so both levels could not meet 53% together (runs/019), and the
+       partition's floorplan check, at 51% to 61%, let 54.96% pass CI.
+     - The goal spans both levels at 53.0 +/- 0.2% (6.99 to 7.035 mm2). The partition is sized from its expected
+       placed area, its floorplan check allows 0.2 points either way, and the utilization script judges both
+       levels on their placed databases.
+     - floorplan check and ``make utilization`` at placement (52.94% and 52.98%), signoff goal ``die_area_um2``
+       (runs/020, runs/024)
+   * - E8
+     - serious
+     - Hold at the SRAM inputs was +1.6 ps at the fast corner in release 1.0, on ``u_binner/write_data[1]`` to
+       ``u_edge_bin_2`` ``A_DIN[1]``, although the tree stage repairs hold to 0.1 ns. The global hold repair stops
+       on the pixel outputs before these pins reach the margin, and extraction took another 0.1 ns at the fast
+       corner, where the kit's SRAM views are characterized at -55 C against the cells' -40 C.
+     - After the tree, every SRAM input pin gets 0.15 ns of hold at placement by delay cells in front of the pin
+       alone. On the routed, extracted database a second pass adds cells where a pin is under 0.05 ns at the fast
+       corner. The SRAM inputs have over 5 ns of setup slack.
+     - SRAM hold report of each pin group, both modes, every corner (runs/021, runs/024)
+   * - E9
+     - moderate
+     - The late change of release 1.0 added six antenna diodes in place of fill cells, so it was not metal-only.
+       They went on ``fill_line_beam[1]``, a merge register's output that the change takes to the spare cluster,
+       and on ``lb_write_image[2]`` and ``[6]`` at the line reader's muxes.
+     - 28 spare antenna diodes: 12 spread through the spare cluster and 16 beside the register file's read-data,
+       data and strobe registers and the merge's fill-line registers. The ECO takes the free spare nearest a
+       net's violating pins within 20 um, and adds a new diode only where none is that close, which its report
+       names.
+     - late change's report (runs/022, runs/024)
 
 The testbench compares the pixel outputs in every pixel clock, so these runs check that an inverted beam sends 0
 wherever the readout blanks it. The overflow and interlock tests of the last run start from a power-up reset and

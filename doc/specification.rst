@@ -309,9 +309,11 @@ south side.
 Floorplan
 ---------
 
-``sort_network`` is sized first, at 53% of its synthesized cells with every flip-flop counted as a scan flip-flop.
-Placement adds 3.9% to that area, so its placed core starts at 54.96%. Its outline (601.92 x 608.58 um) is fixed
-before the top is planned, and the top's die goal counts it.
+``sort_network`` is sized first, from its expected placed area: its synthesized cells, with every flip-flop counted
+as a scan flip-flop, grown by 4.0% for the buffers, scan gates and tie cells that placement adds, at 53%. Its core
+takes whole rows to about a square and then the width in sites that gives the area, so that it places within 0.2
+of 53% (52.94%). Its outline (612.96 x 619.92 um) is fixed before the top is planned, and the top's die goal
+counts it.
 
 The top's die side is the largest of three figures:
 
@@ -334,13 +336,13 @@ each outline are recorded in runs/.
    * - figure
      - value
    * - die
-     - 2,641 x 2,641 um (6.975 mm2)
+     - 2,648 x 2,648 um (7.012 mm2)
    * - core
-     - 1,940.64 x 1,939.14 um
+     - 1,947.84 x 1,946.70 um
    * - cells expected at placement
-     - 408,876 um2
+     - 408,956 um2
    * - placed utilization
-     - 53.02%
+     - 52.99%
    * - west channel
      - 120 um
    * - edge-bin, run-buffer channels
@@ -351,6 +353,10 @@ each outline are recorded in runs/.
      - 45 um beyond the halos
    * - gap inside each edge-bin pair
      - 20 um
+   * - SRAM rows to ``sort_network``, above and below
+     - 92.28 um
+   * - line buffers to the east core edge
+     - 85.1 um
 
 ::
 
@@ -378,9 +384,12 @@ carries only wiring. No SRAM stands between a pad group and its interface
 logic. The west channel of about 120 um holds the vector capture and its wiring, the readout faces the east pads
 between the two line-buffer pairs, and ``sort_network`` sits in the center with its inputs on its west edge and its
 outputs on its south edge. Halos are at least 20 um, and soft blockages keep the channel mouths free for routing.
-Spare cells for late changes (96 XOR2, 12 each of MUX2, NAND2, NOR2, INV and BUF, and 12 reset flip-flops on
-``clk_core``) are placed with the cells. After global placement the cluster moves onto the registers of the
-line buffers' shared write word, which the image inversion patches.
+Spare cells for late changes (96 XOR2, 12 each of MUX2, NAND2, NOR2, INV and BUF, 12 reset flip-flops on
+``clk_core`` and 12 antenna diodes spread among them) are placed with the cells. After global placement the cluster
+moves onto the registers of the line buffers' shared write word, which the image inversion patches. After
+placement 16 more spare diodes are placed beside the registers at the far ends of the change's long nets: the
+register file's read-data bits 3 to 0, its data bits 3 to 0, its write and read strobes, and the merge's
+``fill_line_beam`` and ``fill_line_valid`` registers. Every spare input is held low by a tie cell.
 
 Signals route on Metal1 to Metal5. Power uses Metal1 rails, vertical TopMetal1 and horizontal TopMetal2 straps and a
 TopMetal1 and TopMetal2 core ring joined to the four ``vdd`` and four ``vss`` pads; Metal5 straps over each SRAM join
@@ -472,8 +481,9 @@ from the spare cluster beside ``lb_wdata``, reconnects the logic in front of ``l
 registers of bits 3 to 0, and routes the changed nets again. The pin that takes the inverted word is the one
 nearest ``lb_wdata`` on the word bit or on a buffer of it, since some of the span fill's repair buffers also feed
 its own logic. A spare buffer takes the module's load on a register-file net that it would push over the fanout
-limit of 8. The patch adds no logic cell, and the antenna diodes that the new nets need take the place of fill
-cells.
+limit of 8. The patch adds no logic cell. A net that the new wiring takes over its antenna ratio takes the free
+spare diode nearest its violating pins, within 20 um so that the diode's stub stays on the lowest metals, and only
+where no spare is that close does a new diode take the place of fill cells.
 
 .. list-table::
    :header-rows: 1

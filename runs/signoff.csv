@@ -2,49 +2,49 @@ name,figure,value
 placid_rip,bench_facet_cycles,5715
 placid_rip,bench_sos_extra_clocks,4
 placid_rip,bench_sos_extra_spread,0
-placid_rip,cell_area_um2,500294
-placid_rip,core_area_um2,3.76317e+06
-placid_rip,die_area_um2,6.97488e+06
+placid_rip,cell_area_um2,502821
+placid_rip,core_area_um2,3.79186e+06
+placid_rip,die_area_um2,7.0119e+06
 placid_rip,excepted_endpoints,590
 placid_rip,exceptions,23
-placid_rip,hold_slack_ns,0.001633
+placid_rip,hold_slack_ns,0.070488
 placid_rip,max_delays_ns,8
 placid_rip,period_ns,8.695
-placid_rip,power_mw,42.781
-placid_rip,setup_slack_ns,0.289823
+placid_rip,power_mw,42.7133
+placid_rip,setup_slack_ns,0.381413
 placid_rip,sos_extra_clocks_across_runs,0
 placid_rip,synth_cells,19813
 placid_rip,timed_endpoints,21865
-placid_rip,wire_length_um,1.76259e+06
+placid_rip,wire_length_um,1.7711e+06
 placid_rip_eco,bench_facet_cycles,5718
 placid_rip_eco,bench_sos_extra_clocks,4
 placid_rip_eco,bench_sos_extra_spread,0
-placid_rip_eco,cell_area_um2,500326
-placid_rip_eco,core_area_um2,3.76317e+06
-placid_rip_eco,die_area_um2,6.97488e+06
+placid_rip_eco,cell_area_um2,502821
+placid_rip_eco,core_area_um2,3.79186e+06
+placid_rip_eco,die_area_um2,7.0119e+06
 placid_rip_eco,excepted_endpoints,590
 placid_rip_eco,exceptions,23
-placid_rip_eco,hold_slack_ns,0.006303
+placid_rip_eco,hold_slack_ns,0.06988
 placid_rip_eco,max_delays_ns,8
 placid_rip_eco,period_ns,8.695
-placid_rip_eco,power_mw,42.6442
-placid_rip_eco,setup_slack_ns,0.279518
+placid_rip_eco,power_mw,42.5911
+placid_rip_eco,setup_slack_ns,0.381609
 placid_rip_eco,sos_extra_clocks_across_runs,0
 placid_rip_eco,synth_cells,20125
 placid_rip_eco,timed_endpoints,21881
-placid_rip_eco,wire_length_um,1.78335e+06
+placid_rip_eco,wire_length_um,1.79649e+06
 sort_network,bench_facet_cycles,5715
 sort_network,bench_sos_extra_clocks,4
 sort_network,bench_sos_extra_spread,0
-sort_network,cell_area_um2,208083
-sort_network,core_area_um2,351518
-sort_network,die_area_um2,366316
+sort_network,cell_area_um2,208767
+sort_network,core_area_um2,364912
+sort_network,die_area_um2,379986
 sort_network,excepted_endpoints,0
 sort_network,exceptions,4
-sort_network,hold_slack_ns,0.07727
+sort_network,hold_slack_ns,0.086509
 sort_network,period_ns,8.695
-sort_network,power_mw,1.50757
-sort_network,setup_slack_ns,1.25188
+sort_network,power_mw,1.47274
+sort_network,setup_slack_ns,1.39732
 sort_network,synth_cells,12741
 sort_network,timed_endpoints,9239
-sort_network,wire_length_um,506393
+sort_network,wire_length_um,500334
