@@ -4,17 +4,17 @@ Integration notes
 placid-rip is a 59-pad chip in IHP SG13G2 for a 100-lead QFP. Its top, ``placid_rip``, holds the pad ring, the
 logic, ten SRAMs and one hardened partition, ``sort_network``. Two chip databases are delivered with the same pads
 and outline: ``placid_rip``, the signed-off chip, and ``placid_rip_eco``, the same layout with the per-beam image
-inversion added as an ECO. Both pass signoff in release 1.0 (runs/017). These notes are for the chip integration, the board and the software that
-bring placid-rip into an imager. The behaviour at the pins is in the interface document, and the plan is in the
-specification.
+inversion added as an ECO. Both pass signoff in release 1.1 (runs/024). These notes are for the chip integration,
+the board and the software that bring placid-rip into an imager. The behaviour at the pins is in the interface
+document, and the plan is in the specification.
 
 Die and pad ring
 ----------------
 
-The die is 2,641 x 2,641 um (6.975 mm2) with a core of 1,940.64 x 1,939.14 um (runs/015). The GDS of each chip
+The die is 2,648 x 2,648 um (7.012 mm2) with a core of 1,947.84 x 1,946.70 um (runs/024). The GDS of each chip
 database contains the kit's seal ring round the die and its fill in the design's top cell: the kit's metal fill,
 then the project's own metal fill in the windows that the kit's fill leaves under density, then Activ and GatPoly
-fill. DRC and LVS are clean on the signed-off top (runs/015).
+fill. DRC and LVS are clean on both chip databases (runs/024).
 
 The pad cells are 80 um wide and 180 um deep. A 70 x 70 um bond pad sits outside each pad cell, with its centre
 105 um from the die edge. Corners are ``sg13g2_Corner`` cells, and the gaps between pads are closed with the
@@ -71,8 +71,8 @@ Setup is signed off at the slow corner, hold at the slow and fast corners, and p
 corner. The pad Liberty views are ``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
 ``sg13g2_io_fast_1p32V_3p6V_m40C``.
 
-Static IR drop on the signed-off top is 0.444% (5.3 mV) on VDD and 0.399% (4.8 mV) on VSS, against 2.0%, and
-0.047% inside the partition, against 1.0% (runs/015).
+Static IR drop on the signed-off top is 0.401% (4.8 mV) on VDD and 0.428% (5.1 mV) on VSS, against 2.0%, and
+0.034% inside the partition on each rail, against 1.0% (runs/024).
 
 Pad order
 ~~~~~~~~~
@@ -161,7 +161,7 @@ constraints bound the crossings between clocks and the asynchronous inputs by a 
 check no hold on them.
 
 The port budgets are set at the pins in the functional constraints. The worst slack of each is taken from the
-hand-off timing reports of runs/015, over the slow, typical and fast corners.
+hand-off timing reports of runs/024, over the slow, typical and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -170,31 +170,31 @@ hand-off timing reports of runs/015, over the slow, typical and fast corners.
    * - interface
      - ports
      - budget
-     - worst slack (runs/015)
+     - worst slack (runs/024)
    * - vector input
      - ``vec_data[15:0]``, ``vec_valid``
      - 4.5 ns max, 1.0 ns min input delay after each ``vec_strobe`` edge
-     - setup 0.626 ns (``vec_data[5]``, slow), hold 0.522 ns (``vec_data[1]``, slow)
+     - setup 0.650 ns (``vec_data[5]``, slow), hold 0.547 ns (``vec_data[1]``, slow)
    * - vector ready
      - ``vec_ready``
      - 8.0 ns max, 0 ns min output delay to ``vec_strobe``
-     - setup 5.062 ns (slow), hold 2.036 ns (fast)
+     - setup 5.259 ns (slow), hold 1.961 ns (fast)
    * - pixel output
      - ``pix_data[7:0]``, ``pix_line_valid``
      - 4.0 ns max, -1.0 ns min output delay to ``pix_clk_out``
-     - setup 0.600 ns (``pix_data[0]``, slow), hold 0.155 ns (``pix_data[3]``, fast)
+     - setup 0.561 ns (``pix_data[0]``, slow), hold 0.148 ns (``pix_data[1]`` and ``pix_data[6]``, fast)
    * - SPI input
      - ``spi_mosi``
      - 40 ns max, 0 ns min input delay to ``spi_sclk``
-     - setup 54.850 ns (slow), hold 1.001 ns (fast)
+     - setup 54.935 ns (slow), hold 1.046 ns (fast)
    * - SPI output
      - ``spi_miso``
      - 45 ns max, 0 ns min output delay to ``spi_sclk``
-     - setup 47.719 ns (slow), hold 2.194 ns (fast)
+     - setup 47.364 ns (slow), hold 2.277 ns (fast)
    * - asynchronous
      - ``rst_n``, ``sos``, ``index``, ``interlock``, ``spi_cs_n``, ``irq``, ``laser_en``
      - 8.0 ns max delay from or to the pad, and 8.0 ns from ``interlock`` to ``laser_en``
-     - 1.375 ns (``interlock`` to ``laser_en``, slow)
+     - 1.436 ns (``interlock`` to ``laser_en``, slow)
 
 The ``spi_miso`` slack is large because the chip launches each bit one ``spi_sclk`` period before the edge at
 which you sample it.
@@ -212,23 +212,23 @@ both levels.
      - skew
      - run
    * - slow
-     - 3.049 ns
-     - 0.293 ns
-     - runs/015
+     - 2.964 ns
+     - 0.322 ns
+     - runs/024
    * - typical
-     - 1.932 ns
-     - 0.181 ns
-     - runs/015
+     - 1.887 ns
+     - 0.207 ns
+     - runs/024
    * - fast
-     - 1.316 ns
-     - 0.131 ns
-     - runs/015
+     - 1.302 ns
+     - 0.160 ns
+     - runs/024
 
 The partition
 -------------
 
-``sort_network`` is a block of 601.92 x 608.58 um, placed unrotated with its lower left corner at (1,019.52,
-1,025.25) um, near the centre of the core (runs/015). Its inputs (``clk_core``, ``rst_n``, ``in_valid``,
+``sort_network`` is a block of 612.96 x 619.92 um, placed unrotated with its lower left corner at (1,017.12,
+1,023.36) um, near the centre of the core (runs/024). Its inputs (``clk_core``, ``rst_n``, ``in_valid``,
 ``in_last``, ``in_record``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``) are on Metal3 on its west edge, and its
 outputs (``out_valid``, ``out_run_last``, ``out_line_last``, ``out_record``, ``scan_out[3:0]``) on Metal4 on its
 south edge. Its supply pins are its TopMetal1 straps, which the top joins from TopMetal2. The abstract blocks
@@ -271,17 +271,17 @@ the source latency set to zero.
      - longest
      - run
    * - slow
-     - 0.907 ns
-     - 1.185 ns
-     - runs/015
+     - 1.071 ns
+     - 1.291 ns
+     - runs/024
    * - typical
-     - 0.594 ns
-     - 0.765 ns
-     - runs/015
+     - 0.695 ns
+     - 0.834 ns
+     - runs/024
    * - fast
-     - 0.412 ns
-     - 0.542 ns
-     - runs/015
+     - 0.481 ns
+     - 0.590 ns
+     - runs/024
 
 The top's clock tree stage reads the slow figures and puts delay buffers ahead of the partition's clock pin, until
 the middle of the partition's register arrivals (the arrival at the pin plus the latency in the view) reaches the
@@ -291,8 +291,8 @@ high on Metal3, so that the top's double-width trunk wire (0.4 um) lands inside 
 
 The three Liberty views are timed on the flow's single extraction of the routed partition, made with the kit's
 rules, so they differ only in cell delays. The top's signoff times the partition through these views. Both levels
-are also timed flat with signoff's parasitics of each corner, which gave setup +0.290 ns and hold +0.0016 ns
-(runs/015).
+are also timed flat with signoff's parasitics of each corner, which gave setup +0.381 ns and hold +0.0705 ns
+(runs/024).
 
 Start-up
 --------
@@ -350,8 +350,8 @@ Scan test
 
 In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are high and ``clk_core`` runs at up to 25 MHz. The eight
 scan inputs are ``vec_data[7:0]`` and the eight outputs ``pix_data[7:0]``. Each chain takes 620 or 621 shift
-clocks, and the partition's four chains each form part of one of them (runs/015). ``laser_en`` stays low while
-``test_mode`` is high. The late change puts none of its flip-flops on the chains (runs/017).
+clocks, and the partition's four chains each form part of one of them (runs/024). ``laser_en`` stays low while
+``test_mode`` is high. The late change puts none of its flip-flops on the chains (runs/024).
 
 The shift constraints time the scan ports against ``clk_core`` at 40 ns with 10 ns input and output delays. The
 constraints hold two modes, ``func`` and ``shift``. A capture cycle (``test_mode`` high, ``scan_en`` low) is not
@@ -402,21 +402,14 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
 
 Every pin list and report starts with a line that names its generator and the run, and these small text files are
 also copied into the repository's handoff/ folder. The target writes build/handoff/manifest.txt with the SHA-256 and
-size of each GDS, netlist and SPEF, and the run record copies it. runs/017 holds the manifest of release 1.0 for
+size of each GDS, netlist and SPEF, and the run record copies it. runs/024 holds the manifest of release 1.1 for
 both chip databases and the partition.
 
 Known limits
 ------------
 
-* Hold at the top's fast corner has +0.002 ns of slack (+0.0016 ns in the flat timing of both levels), from
-  ``u_binner/write_data`` to the edge bins' ``A_DIN`` (runs/015). It passes without margin, so any change to the
-  top must have its hold checked again at the fast corner.
-* The partition starts at 54.96% utilization at placement against 53% (52.87% of its synthesized cells at the
-  floorplan, runs/015). Its outline was fixed before the top was planned, and the top's locked die-area goal
-  counts it. Sized to 53%, the partition takes the die to 7.012 mm2, over that goal (runs/019). It stays an
-  open item of the sign-off.
 * The eight flip-flops of the late change (the four POLARITY bits and their copy per facet) are not on a scan
-  chain, and their scan inputs are tied low (runs/017). Faults on them are seen only through functional paths.
+  chain, and their scan inputs are tied low (runs/024). Faults on them are seen only through functional paths.
 * The hand-off timing reports are made by OpenSTA on the flat netlist that signoff exported from each final
   database, with signoff's parasitics of the corner. The top's reports time the partition through its Liberty
   view, so the partition's internal paths appear only in the partition's reports. The project's flat timing covers
@@ -424,10 +417,13 @@ Known limits
 * ``test_mode`` and ``scan_en`` must be tied low. A high ``test_mode`` switches the pixel, vector and SPI clocks
   to ``clk_core``, passes ``rst_n`` around the reset synchronizers and holds ``laser_en`` low. A high ``scan_en``
   makes the registers shift.
-* Power (42.78 mW on the workload) and clock slew (117 ps against 150 ps) are figures of the typical corner only
-  (runs/015).
-* The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/015).
-* ``placid_rip_eco`` was built on the signed-off top from 119 spare cells, touching 0.15% of the placed
-  instances with 0 router markers. It passes signoff with setup +0.280 ns, hold +0.006 ns, 0.44% IR drop and
-  42.64 mW on the workload with two beams inverted, and the own checks pass on it (runs/017). The figures above
-  that name runs/015 are the signed-off top's; its database in runs/017 is the same.
+* Power (42.71 mW on the workload) and clock slew (116 ps against 150 ps) are figures of the typical corner only
+  (runs/024).
+* The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/024).
+* ``placid_rip_eco`` was built on the signed-off top from 118 spare gates and flip-flops, and it adds no cell, so
+  the change is metal-only. Its one antenna repair joined ``spare_127_sg13g2_antennanp``, one of the spare
+  cluster's diodes, to ``u_spi_regs/u_registers/address[0]``, 5.5 um from the spare NOR2 that the net feeds. It
+  touches 188 of the 138,594 placed instances (0.14%) with 0 router markers. It passes signoff with setup
+  +0.382 ns, hold +0.070 ns, IR drop of 0.400% on VDD and 0.428% on VSS, and 42.59 mW on the workload with two
+  beams inverted, and the own checks pass on it (runs/024). The other figures in these notes are the signed-off
+  top's.

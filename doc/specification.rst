@@ -489,18 +489,18 @@ where no spare is that close does a new diode take the place of fill cells.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, ECO on the signed-off top (runs/017)
+   * - figure, ECO on the signed-off top (runs/024)
      - value
    * - spare instances used
-     - 119
+     - 119 (118 gates and flip-flops, 1 antenna diode)
    * - new logic cells
      - 0
-   * - antenna diodes added
-     - 6
+   * - antenna diodes
+     - 1 spare taken of 28, 0 new
    * - flip-flops for the new registers, from spares
      - 8 of 12
    * - placed instances touched
-     - 203 of 137,453 (0.15%, limit under 2%)
+     - 188 of 138,594 (0.14%, limit under 2%)
    * - router markers after the ECO
      - 0
 
