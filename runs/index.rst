@@ -8,7 +8,8 @@ a dash means that the stage does not give the figure. Hold is the worst of the f
 The RTL is frozen at commit 934b65a: every run from :doc:`005-routed-partition` on is built from it, and rtl/ has
 not changed since. Up to :doc:`011-top-fixed-eco` the die was 2,680 um, set by the north SRAM row, and the placed
 top started at 50.98% utilization. From :doc:`012-replanned-top` on the die comes from 53% of the cells expected at
-placement: 2,641 um (6,974,881 um2), 53.02% at placement.
+placement: 2,641 um (6,974,881 um2), 53.02% at placement. From :doc:`020-both-levels-at-53` on the partition is
+sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,48 @@ placement: 2,641 um (6,974,881 um2), 53.02% at placement.
      - \-
      - \-
      - partition 52.92% placed, die 2,648 um (7.012 mm2)
+   * - :doc:`020-both-levels-at-53`
+     - 5c6343b
+     - both, placement with the partition sized from its expected placed area
+     - +1.69 partition, +0.35 top
+     - 0
+     - \-
+     - \-
+     - \-
+     - partition 52.94%, top 52.99% at placement, die 2,648 um (7.012 mm2)
+   * - :doc:`021-sram-hold`
+     - 5c6343b
+     - placid_rip, hold at the SRAM inputs after the tree and on the routed database
+     - \-
+     - \-
+     - +0.096 at the SRAM inputs, fast
+     - \-
+     - \-
+     - 87 delay cells after the tree, none on the routed database
+   * - :doc:`022-metal-only-late-change`
+     - f37f702
+     - placid_rip_eco, ECO with spare antenna diodes on a development build
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers
+     - 118 spare cells and 2 spare diodes, 0 new cells
+   * - :doc:`023-survivor-97`
+     - 88bed54
+     - placid_rip_eco, bench runs of survivor 97 on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - no pin difference in 168 restarts
+   * - :doc:`024-release-1.1`
+     - 2f2b689
+     - all three levels, record build, then make signoff with signoff --release, own checks, hand-off (release 1.1)
+     - +0.381 top, +0.382 ECO
+     - 0
+     - +0.070 top, +0.070 ECO
+     - 0
+     - 0
+     - 502,821 um2 cells, 52.99% at placement; ECO 188 of 138,594 instances touched (0.14%)

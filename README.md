@@ -8,56 +8,61 @@ driver, aligned to the start-of-scan pulse of every facet. The chip is built in 
 
 ![Routed top level](doc/images/routed_top.png)
 
-The signed-off top (`placid_rip`, release 1.0): ten SRAMs in blue-grey, `sort_network` in green, standard and
-fill cells in light blue, the spare cells for the image inversion in orange beside the line buffers' write-word
-registers, pads around. It is drawn from the database of runs/015, whose DEF runs/017 rebuilt unchanged.
+The signed-off top (`placid_rip`, release 1.1): ten SRAMs in blue-grey, `sort_network` in green, standard and
+fill cells in light blue, the spare cells for late changes in orange beside the line buffers' write-word
+registers, with the spare antenna diodes as orange specks beside the register file and the merge, pads around.
+It is drawn from the final database of the record build of runs/024, which the release run rebuilt unchanged.
 doc/images/top_clock_tree.png shows the clock trees of an earlier run.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e6e027b. From a clean checkout of it, with an empty build folder and 8 threads,
+Release 1.1 is commit 2f2b689. From a clean checkout of it, with an empty build folder and 8 threads,
 `make -j3 signoff SIGNOFF_FLAGS=--release` rebuilt `sort_network`, `placid_rip` and the late change
 `placid_rip_eco` to GDS, ran `signoff run --release` on all three and the own checks on both chip databases, and
-`make handoff` wrote the hand-off files (runs/017, 1 h 37 min of wall time). Two databases are delivered with the
-same pads, outline, SRAMs and partition:
+`make handoff` wrote the hand-off files (runs/024, 1 h 29 min of wall time). signoff/pending is empty, and the design
+is signed off in full. Two databases are delivered with the same pads, outline, SRAMs and partition:
 
 - `placid_rip`, the signed-off chip;
 - `placid_rip_eco`, the same layout with the per-beam image inversion for negative resist (register POLARITY),
-  added as an ECO from spare cells.
+  added as a metal-only ECO from spare cells.
 
-All three levels give SIGNOFF PASS under `--release`, and every own check passes. One target of the
-specification stays open, so the design is not signed off in full: `sort_network` starts at 54.96% utilization
-against 53%, because sizing it to 53% takes the top's die over the locked die-area goal (runs/019). It is the one
-row of signoff/pending.
+Release 1.1 differs from release 1.0 (runs/017) in its floorplan and closure, not in its RTL, which is frozen at
+commit 934b65a. The partition is now sized from its expected placed area and starts at 52.94% instead of 54.96%,
+and the top's die grew from 2,641 um to 2,648 um, inside the corrected die-area goal (runs/020). Every SRAM input
+has at least 96 ps of hold at the fast corner, where release 1.0 had 1.6 ps (runs/021). The late change takes its
+antenna diodes from 28 spare diodes and adds no cell (runs/022). Survivor 97 of the ECO level's mutant draw has
+its reason in runs/023.
 
 ## Targets
 
-Every figure comes from runs/017 (release 1.0, commit e6e027b) unless the row names another run. The top's
-and the partition's databases of runs/017 are identical to those of runs/015 (the same SHA-256 of every DEF and
-netlist), and the ECO database to that of runs/018.
+Every figure comes from runs/024 (release 1.1, commit 2f2b689) unless the row names another run. The three
+databases of the release run are the same as those of the record build it follows (the same SHA-256 of every DEF
+and netlist).
 
 | target | limit | `placid_rip` | `placid_rip_eco` | pass or miss, check |
 |---|---|---|---|---|
 | worst facet, core cycles | 8,192 | 5,715 | 5,718 (beams 0 and 2 inverted) | pass, signoff bench |
 | SOS to first pixel beyond the delay | 7 pixel clocks, same on every facet | 4, spread 0 | 4, spread 0 | pass, signoff bench |
-| standard cells, both levels | about 30,000 | 29,756 at synthesis (runs/009) | 119 spare cells for the change, no new cell | pass |
-| starting utilization, top | 53% | 53.02% at placement, die 2,641 um (6.975 mm2, goal 6.95 to 7.00) | outline unchanged | pass, floorplan check, signoff goals |
-| starting utilization, partition | 53% | 52.87% of its synthesized cells, 54.96% placed | unchanged | miss by 1.96 points; at 53% the die is 7.012 mm2 (runs/019) |
-| setup, routed (signoff, slow, OCV, 0.3 ns) | 0 ns | +0.290 ns top, +1.382 ns partition | +0.280 ns | pass, signoff slack |
-| hold, routed (signoff, every corner) | 0 ns | +0.002 ns top, +0.088 ns partition | +0.006 ns | pass, signoff slack; no margin |
-| flat timing of both levels, 2 modes, 3 corners | 0 ns | setup +0.290 ns, hold +0.0016 ns | setup +0.280 ns, hold +0.0063 ns | pass, own flat timing |
-| clock insertion, skew of `clk_core` over both levels | 3.5 ns, 0.6 ns | 3.049, 0.293 ns slow | 3.047, 0.302 ns slow | pass, own clock report |
-| clock slew at typical | 150 ps | 117 ps | 117 ps | pass, signoff clocks |
-| static IR drop | 2.0% top, 1.0% partition | 0.44% top, 0.047% partition (VDD) | 0.44% (VDD) | pass, signoff ir |
-| power on the workload (typical) | none | 42.78 mW | 42.64 mW | signoff power |
+| standard cells, both levels | about 30,000 | 29,756 at synthesis (runs/009) | 119 spare instances for the change, no new cell | pass |
+| starting utilization, top | 53% | 52.99% at placement, die 2,648 um (7.012 mm2, goal 6.99 to 7.035) | outline unchanged | pass, utilization script, floorplan check, signoff goals |
+| starting utilization, partition | 53% | 52.94% at placement (612.96 x 619.92 um) | unchanged | pass, utilization script, floorplan check |
+| setup, routed (signoff, slow, OCV, 0.3 ns) | 0 ns | +0.381 ns top, +1.397 ns partition | +0.382 ns | pass, signoff slack |
+| hold, routed (signoff, every corner) | 0 ns | +0.070 ns top, +0.087 ns partition | +0.070 ns | pass, signoff slack |
+| hold at the SRAM inputs, fast corner (signoff's parasitics) | +0.020 ns | data +0.096, address +0.211, enables +0.161 ns | the top's SRAM nets are unchanged | pass, SRAM hold report (runs/021) |
+| flat timing of both levels, 2 modes, 3 corners | 0 ns | setup +0.381 ns, hold +0.0705 ns | setup +0.382 ns, hold +0.0699 ns | pass, own flat timing |
+| clock insertion, skew of `clk_core` over both levels | 3.5 ns, 0.6 ns | 2.964, 0.322 ns slow | 2.964, 0.319 ns slow | pass, own clock report |
+| clock slew at typical | 150 ps | 116 ps | 116 ps | pass, signoff clocks |
+| static IR drop | 2.0% top, 1.0% partition | 0.43% top, 0.034% partition | 0.43% | pass, signoff ir |
+| power on the workload (typical) | none | 42.71 mW | 42.59 mW | signoff power |
 | DRC, LVS, antenna | clean | clean at both levels | clean | pass, signoff drc, lvs, antenna |
 | router markers | 0 | 0 after the timing ECO, 0 after the trial session | 0 after `make eco` | pass, signoff routing |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | pass, signoff coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; partition 29 of 30, 17 of 20 | 28 of 30, 18 of 20 | pass, signoff mutants; survivors in runs/013 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; partition 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | pass, signoff mutants; survivors in runs/013, runs/023, runs/024 |
 | scan chains | 8, within 10% | 620 or 621 shift clocks, all flush | the same chains; the 8 new flip-flops are off them | pass, own scan flush |
 | four-state run | no unknown control output | 14 outputs known | 14 outputs known | pass, own four-state run |
-| ECO touch count | under 2% | - | 203 of 137,453 placed instances (0.15%) | pass, own touch count |
+| ECO touch count | under 2% | - | 188 of 138,594 placed instances (0.14%) | pass, own touch count |
 | what the ECO may change | `[frozen]` | - | ports, pins, outline, placement, clock tree, logic and top-metal grid unchanged but the listed exceptions | pass, signoff frozen |
+| ECO cells | metal-only | - | 118 spare gates and flip-flops, 1 spare antenna diode, no new cell | pass, ECO report (runs/022, runs/024) |
 
 ## Documents
 
@@ -85,36 +90,37 @@ and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, KLayo
 | `make views` | both levels to GDS and the partition's LEF and Liberty views |
 | `make -j3 signoff` | every level from a clean checkout to GDS, the ECO included, a trial router session on the top, then `signoff run` on `sort_network`, `placid_rip` and `placid_rip_eco`, signoff's routing check on the trial and the own checks on both chip databases; `SIGNOFF_FLAGS=--release` for a release |
 | `make eco-rtl eco-bench eco eco-layout` | the image inversion: the patched RTL copy, its bench, the ECO on the routed top and its GDS |
-| `make eco-own-checks` | scan flush, four-state run, clock report, flat timing, utilization and touch count on the ECO database |
+| `make eco-own-checks` | scan flush, four-state run, clock report and flat timing on the ECO database, utilization on the placed top, and the touch count |
 | `make handoff HANDOFF_RUN="runs/NNN, commit X"` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin list, timing and IR reports of both chip databases and the partition, after `make signoff`; the reports go to handoff/ |
-| `make own-checks` | scan flush of both levels, four-state run, clock report, flat timing and utilization on the final databases |
+| `make own-checks` | scan flush of both levels, four-state run, clock report and flat timing on the final databases, and utilization of both levels at placement |
+| `make sram-hold` | worst hold of each SRAM pin group in both modes at every corner (`SRAM_HOLD_SPEF` may name sign-off's parasitics folder) |
 | `make picture` | redraws the layout picture (`PICTURE_DB`, `PICTURE_PNG`) |
 
 Build results go to build/, which is not part of the repository. `make -j3 signoff` and `make handoff` from a clean
-checkout took 1 h 37 min at 8 threads (runs/017).
+checkout took 1 h 29 min at 8 threads (runs/024).
 
 ## Status
 
 Closed:
 
-- Both chip databases and the partition pass `signoff run --release` from a clean checkout (runs/017), and the own
-  checks pass on both chip databases. The RTL is frozen at commit 934b65a.
-- The image inversion is an ECO on the signed-off routed top (eco/, `make eco`): 119 spare cells, no new logic
-  cell, 6 antenna diodes, 0 router markers, 0.15% of placed instances touched. Its first signoff found three
-  faults of the ECO script, fixed in runs/018. The 8 new flip-flops are timed in both modes on the core clock tree
-  but are not on a scan chain, so faults on them are seen only through functional paths.
+- Both chip databases and the partition pass `signoff run --release` from a clean checkout with signoff/pending
+  empty (runs/024), and the own checks pass on both chip databases. The RTL is frozen at commit 934b65a.
+- Both levels start at 53.0 +/- 0.2% at placement, which the utilization script and the floorplan check judge
+  (runs/020). The die-area goal now spans both levels at 53%.
+- Every SRAM input has at least +0.096 ns of hold at the fast corner on sign-off's parasitics (runs/021).
+- The image inversion is a metal-only ECO on the signed-off routed top (eco/, `make eco`): 118 spare gates and
+  flip-flops and one spare antenna diode, no new cell, 0 router markers, 0.14% of placed instances touched. The 8
+  new flip-flops are timed in both modes on the core clock tree but are not on a scan chain, so faults on them are
+  seen only through functional paths.
 - The hand-off files are written by `make handoff`; the pin lists and the timing and IR reports are in handoff/,
-  and runs/017 lists the size and SHA-256 of each GDS, netlist and SPEF.
+  and runs/024 lists the size and SHA-256 of each GDS, netlist and SPEF.
 
 Open:
 
-- signoff/pending holds one row of the project's own: `sort_network` starts at 54.96% utilization against 53%.
-  Sized to 53% it takes the top's die to 2,648 um (7.012 mm2), over the locked die-area goal of 7.00 mm2, and
-  it still misses at 53.1% at the top (runs/019). The design is therefore not signed off in full.
-- Hold at the top's fast corner has 1.6 ps of slack (6.3 ps on the ECO database), on the binner's write data to
-  the edge bins.
-- The ECO level's mutant draw left one survivor more than the top's, a test-mode bypass of the pixel FIFO's
-  read-side reset synchronizer, which no pin shows in the functional mode (runs/017). No test was added for it.
+- The mutant draws leave the survivors that runs/013 and runs/023 explain, each without a test that a pin could
+  show: `ack_seen` stuck at 0, a clock gate's test enable stuck at 0 and the saturation test of `facet_cycles` at
+  the top, five registers of the partition without a reset, and at the ECO level also the test-mode bypass of a
+  pixel FIFO's read-side reset synchronizer (runs/024 lists them).
 - The hand-off and touch-count scripts' own bad-input cases need a final database, so CI does not run them.
 
 The project's own checks: `make own-checks` and `make eco-own-checks` run the scan flush of every chain, the
