@@ -109,13 +109,30 @@ flat-timing:
 utilization:
 	UTIL_TOP=$(OWN_TOP) UTIL_PARTITION=$(OWN_PARTITION) openroad -threads 1 -no_init -no_splash -exit scripts/utilization.tcl
 
+# Chain files against a simulation of the final netlists. The chain file is written afresh from the final database
+# first, but not through make's prerequisites, which would rebuild a final database whose flow scripts changed
+# after signoff.
+scan_chain_check = $(call scan_chains_write,$(1)) && \
+  SCAN_CHAIN_CHECK_BUILD=$(BUILD_DIR)/own_checks/scan_chain_check/$(1) scripts/scan_chain_check.sh $(1) \
+  $(BUILD_DIR)/$(1)/scan_chains.txt $(BUILD_DIR)/$(1)/final.v $(2)
+
+scan-chain-check-sort_network:
+	@$(call scan_chain_check,sort_network)
+
+scan-chain-check-placid_rip:
+	@$(call scan_chain_check,placid_rip,$(BUILD_DIR)/sort_network/final.v)
+
+.PHONY: scan-chain-check-sort_network scan-chain-check-placid_rip
+
 test-own-checks:
-	@set -e; for check in four_state scan_flush clock_report flat_timing utilization metal_fill; do tests/cases/$$check/run.sh; done
+	@set -e; for check in four_state scan_flush clock_report flat_timing utilization metal_fill handoff_manifest scan_chains scan_chain_check; do tests/cases/$$check/run.sh; done
+	@tests/cases/release_compare/run.sh --without-build
 
 # Both levels to GDS with their hand-off views, then signoff and the own checks on the final databases. Every
 # step runs, and the target fails if any of them failed. Utilization reads the placed databases, because starting
 # utilization is defined at placement and the final ones also hold the tree, repair buffers and fill.
-OWN_CHECKS = scan-flush-sort_network scan-flush-placid_rip four-state-final clock-report flat-timing
+OWN_CHECKS = scan-flush-sort_network scan-flush-placid_rip four-state-final clock-report flat-timing \
+  scan-chain-check-sort_network scan-chain-check-placid_rip
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -125,6 +142,12 @@ own-checks:
 	$(MAKE) --no-print-directory utilization OWN_TOP=$(BUILD_DIR)/placid_rip/place.odb \
 	  OWN_PARTITION=$(BUILD_DIR)/sort_network/place.odb || status=1; \
 	exit $$status
+
+# Netlists of the levels that this release keeps, against the earlier release's manifest
+RELEASE_BASE ?= runs/024-release-1.1.rst
+RELEASE_LEVELS = placid_rip sort_network
+release-compare:
+	python3 scripts/release_compare.py $(RELEASE_BASE) $(foreach l,$(RELEASE_LEVELS),$(l)=$(BUILD_DIR)/$(l)/final.v)
 
 # Every level from a clean checkout to GDS, the late change included, a trial router session on the top, then
 # signoff and the own checks on the three final databases. Independent steps may run side by side (make -j3).
@@ -141,7 +164,8 @@ signoff:
 	@test ! -e $(SIGNOFF_FAILED) || { echo "make signoff: FAIL, a step above failed"; exit 1; }
 	@echo "make signoff: PASS, $(SIGNOFF_LEVELS) signed off and every own check passed"
 
-signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks \
+  $(if $(filter --release,$(SIGNOFF_FLAGS)),signoff-release-compare)
 
 signoff-sort_network: views-sort_network gds-sort_network
 	@$(call signoff_level,sort_network)
@@ -166,4 +190,9 @@ signoff-own-checks: signoff-sort_network signoff-placid_rip
 signoff-eco-own-checks: signoff-sort_network signoff-placid_rip_eco
 	@$(MAKE) --no-print-directory eco-own-checks || touch $(SIGNOFF_FAILED)
 
-.PHONY: signoff-steps signoff-eco-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks
+# A release run also holds the kept levels' netlists to the earlier release, as soon as they are written
+signoff-release-compare: $(addprefix final-,$(RELEASE_LEVELS))
+	@$(MAKE) --no-print-directory release-compare || touch $(SIGNOFF_FAILED)
+
+.PHONY: signoff-steps signoff-eco-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks \
+  release-compare signoff-release-compare

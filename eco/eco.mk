@@ -108,7 +108,20 @@ $(ECO_LEVEL_DIR)/eco_inversion.odb: $(ECO_NETLIST) $(FLOW_DIR)/scripts/eco_inver
 	@$(call eco_session,eco_inversion,$(ECO_START),$@,ECO_NETLIST=$(ECO_NETLIST) ECO_DIODE_REACH=$(ECO_DIODE_REACH))
 	@grep -E "^(cells used|spare cells used|nets created|on global routes|antenna|cells added|router markers|scan)" $(ECO_LEVEL_DIR)/eco_inversion.rpt
 
-$(ECO_LEVEL_DIR)/final.odb: $(ECO_LEVEL_DIR)/eco_inversion.odb $(FLOW_DIR)/scripts/final.tcl $(FLOW_STAGE_COMMON)
+# The change's eight flip-flops go on the chains, each between two line-reader word registers whose links keep
+# ECO_SCAN_HOLD_MARGIN of shift hold at the fast corner on both hops, for the difference between the flow's
+# extraction and signoff's. Their scan enables join the scan enable's tree within the fanout limit.
+ECO_SCAN_SETTINGS = ECO_SCAN_SDC=$(PROJECT_DIR)/constraints/placid_rip_shift.sdc ECO_SCAN_FLOPS=8 \
+  ECO_SCAN_CAPTURE='*u_line_reader/lb_wdata*' ECO_SCAN_HOLD_MARGIN=0.1 ECO_SCAN_REACH=200 ECO_SCAN_TRIES=6 \
+  ECO_SCAN_ENABLE_REACH=60 ECO_SCAN_CHAIN_REPORT=$(BUILD_DIR)/placid_rip/scan_chains.rpt
+
+$(ECO_LEVEL_DIR)/eco_scan.odb: $(ECO_LEVEL_DIR)/eco_inversion.odb $(FLOW_DIR)/scripts/eco_scan.tcl $(FLOW_STAGE_COMMON) \
+    $(PROJECT_DIR)/constraints/placid_rip_shift.sdc
+	@$(call eco_session,eco_scan,$<,$@,$(ECO_SCAN_SETTINGS))
+	@grep -E "^(spares free|links taken|    hop|chain lengths|scan enable|router markers|antenna|shift mode)" \
+	  $(ECO_LEVEL_DIR)/eco_scan.rpt
+
+$(ECO_LEVEL_DIR)/final.odb: $(ECO_LEVEL_DIR)/eco_scan.odb $(FLOW_DIR)/scripts/final.tcl $(FLOW_STAGE_COMMON)
 	@$(call eco_session,final,$<,$@)
 	@head -7 $(ECO_LEVEL_DIR)/final_timing.rpt
 
@@ -147,11 +160,20 @@ early-placid_rip_eco: $(ECO_LEVEL_DIR)/synth.v $(ECO_WORK)/placid_rip_eco.json
 ECO_OWN_BUILD = $(BUILD_DIR)/own_checks/placid_rip_eco
 ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/placid_rip_eco
 ECO_PARTITION_SIGNOFF_DIR = $(BUILD_DIR)/signoff/sort_network
-ECO_OWN_CHECKS = eco-scan-flush eco-four-state eco-clock-report eco-flat-timing eco-utilization eco-touch
+ECO_OWN_CHECKS = eco-scan-flush eco-four-state eco-clock-report eco-flat-timing eco-utilization eco-touch \
+  eco-scan-chain-check
 
 eco-scan-flush:
-	SCAN_FLUSH_BUILD=$(ECO_OWN_BUILD)/scan_flush SCAN_CHAIN_REPORT=$(BUILD_DIR)/placid_rip/scan_chains.rpt \
+	SCAN_FLUSH_BUILD=$(ECO_OWN_BUILD)/scan_flush SCAN_CHAIN_REPORT=$(ECO_LEVEL_DIR)/scan_chains.rpt \
 	  $(PROJECT_DIR)/scripts/scan_flush.sh placid_rip $(ECO_LEVEL_DIR)/final.odb $(BUILD_DIR)/sort_network/final.odb
+
+# Chain file, written afresh from the final database, against a simulation of the final netlists
+eco-scan-chain-check:
+	@$(call scan_chains_write,placid_rip_eco) && \
+	SCAN_CHAIN_CHECK_BUILD=$(ECO_OWN_BUILD)/scan_chain_check $(PROJECT_DIR)/scripts/scan_chain_check.sh placid_rip_eco \
+	  $(ECO_LEVEL_DIR)/scan_chains.txt $(ECO_LEVEL_DIR)/final.v $(BUILD_DIR)/sort_network/final.v
+
+scan-chain-check-placid_rip_eco: eco-scan-chain-check
 
 eco-four-state:
 	FOUR_STATE_BUILD=$(ECO_OWN_BUILD)/four_state \
@@ -164,7 +186,8 @@ eco-clock-report:
 	  sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/clock_report.tcl
 
 eco-flat-timing:
-	FLAT_TIMING_BUILD=$(ECO_OWN_BUILD)/flat_timing $(PROJECT_DIR)/scripts/flat_timing.sh \
+	FLAT_TIMING_BUILD=$(ECO_OWN_BUILD)/flat_timing FLAT_LINKS=$(ECO_LEVEL_DIR)/eco_scan_links.txt \
+	  $(PROJECT_DIR)/scripts/flat_timing.sh \
 	  $(ECO_SIGNOFF_DIR)/layout/final.v $(ECO_PARTITION_SIGNOFF_DIR)/layout/final.v \
 	  $(ECO_SIGNOFF_DIR)/parasitics $(ECO_PARTITION_SIGNOFF_DIR)/parasitics
 
@@ -182,7 +205,7 @@ eco-own-checks:
 	done; \
 	exit $$status
 
-.PHONY: eco-layout eco-own-checks $(ECO_OWN_CHECKS)
+.PHONY: eco-layout eco-own-checks $(ECO_OWN_CHECKS) scan-chain-check-placid_rip_eco
 
 # What CI runs of the level, patches first
 ECO_CI = eco-patches function-placid_rip_eco early-placid_rip_eco

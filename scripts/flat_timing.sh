@@ -6,6 +6,8 @@
 # signoff's build/signoff/LEVEL/layout/final.v. TOP_SPEF and PARTITION_SPEF are folders with one SPEF a corner
 # (CORNER*.spef), by default signoff's build/signoff/LEVEL/parasitics. FLAT_CLOCKS=ideal keeps the clocks ideal,
 # for a database without a tree; such a run still fails. FLAT_CONSTRAINTS names another folder of constraints.
+# FLAT_LINKS names a file of stitched scan links (flip-flop, launch and capture register a line), whose shift
+# hold is then reported at every corner.
 
 set -u
 
@@ -36,6 +38,9 @@ done
 for file in "$top" "$partition"; do
   [ -f "$file" ] || finish "FAIL, no netlist or database at $file" 1
 done
+if [ -n "${FLAT_LINKS:-}" ] && [ ! -f "$FLAT_LINKS" ]; then
+  finish "FAIL, no links file at $FLAT_LINKS" 1
+fi
 for mode in "${modes[@]}"; do
   [ -f "$constraints/placid_rip_$mode.sdc" ] || finish "FAIL, no $constraints/placid_rip_$mode.sdc" 1
 done
@@ -135,6 +140,20 @@ for mode in "${modes[@]}"; do
     unset unannotated setup_wns hold_wns
   done
 done
+# Shift hold of the stitched links at each corner: launch and capture clock and hold of both hops
+if [ -n "${FLAT_LINKS:-}" ]; then
+  expected=$(grep -cv '^#' "$FLAT_LINKS")
+  printf "flat_timing: %-5s %-28s %23s %23s\n" corner "stitched flip-flop" "hop 1 launch capture hold" \
+    "hop 2 launch capture hold"
+  for corner in "${corners[@]}"; do
+    found=0
+    while read -r _ _ _ _ _ flop l1 c1 h1 l2 c2 h2; do
+      printf "flat_timing: %-5s %-28s %7s %7s %7s %7s %7s %7s\n" "$corner" "$flop" "$l1" "$c1" "$h1" "$l2" "$c2" "$h2"
+      found=$((found + 1))
+    done < <(grep "^flat_timing: result shift $corner link " "$build/shift_$corner.log")
+    [ "$found" -eq "$expected" ] || misses+=("$found of $expected stitched links timed in shift at $corner")
+  done
+fi
 misses+=("${missing[@]/#/missing }")
 [ "$clocks" = ideal ] && misses+=("clocks kept ideal")
 

@@ -9,7 +9,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 
 proc result {args} {
-  puts "flat_timing: result $::mode $::corner $args"
+  puts "flat_timing: result $::mode $::corner [join $args]"
 }
 
 # Read the corner's views
@@ -105,4 +105,43 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -group_path_count 5 -digits 3 -format end
     report_checks -path_delay $side -digits 3 -fields {slew cap fanout}
   }
+}
+
+# Shift hold of each stitched link, when a links file names them
+proc link_pin {name pin} {
+  foreach form [list $name [string map {/ \\/} $name]] {
+    set found [get_pins -quiet $form/$pin]
+    if {[llength $found] == 1} {
+      return $found
+    }
+  }
+  error "no pin $name/$pin"
+}
+proc link_hold {pin} {
+  set text [sta::redirect_string_begin; report_checks -to $pin -path_delay min -format full_clock_expanded -digits 3; sta::redirect_string_end]
+  set arrivals {}
+  set slack ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s+\S+\s+(-?[0-9.]+) [v^] \S+/CLK \(sg13g2_sdfrbp_1\)} $line -> time]} {
+      lappend arrivals $time
+    } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack} $line -> slack]} {
+    }
+  }
+  if {[llength $arrivals] != 2 || $slack eq ""} {
+    error "no flip-flop to flip-flop hold path into [get_full_name $pin]"
+  }
+  return [list {*}$arrivals $slack]
+}
+if {$mode eq "shift" && [info exists ::env(FLAT_LINKS)] && $::env(FLAT_LINKS) ne ""} {
+  set channel [open $::env(FLAT_LINKS)]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line flop launch capture
+    set first [link_hold [link_pin $flop SCD]]
+    set second [link_hold [link_pin $capture SCD]]
+    result link [string map {\\ ""} $flop] {*}$first {*}$second
+  }
+  close $channel
 }

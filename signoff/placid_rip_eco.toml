@@ -22,4 +22,4 @@ start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["TopMetal1", "TopMetal2"]
 except = ["u_image_polarity.*", "spare_*", "u_line_reader.lb_wdata", "u_spi_regs.u_registers.read_data"]
-reason = "the image polarity registers and their logic are built from the spare cells (spare_*), and from new cells named u_image_polarity/* where no spare is left, so the spare flip-flops take new logic; the line reader's write word registers (lb_wdata) take the inverted word, and the register file's read data registers of bits 3:0 take the POLARITY bits"
+reason = "the image polarity registers and their logic are built from the spare cells (spare_*), and from new cells named u_image_polarity/* where no spare is left, so the spare flip-flops take new logic; the line reader's write word registers (lb_wdata) take the inverted word, and eight of them take their scan data from the stitched polarity flip-flops, and the register file's read data registers of bits 3:0 take the POLARITY bits"

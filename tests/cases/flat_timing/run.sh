@@ -14,8 +14,9 @@ if [ ! -f "$top" ] || [ ! -f "$partition" ]; then
   exit 1
 fi
 
-echo "timing $top with tests/cases/flat_timing/placid_rip_*.sdc"
-FLAT_TIMING_BUILD=$work/margin FLAT_CONSTRAINTS=$root/tests/cases/flat_timing \
+echo "timing $top with tests/cases/flat_timing/placid_rip_*.sdc and a stitched link of cells that do not exist"
+printf '# flip-flop launch capture\nu_no_such_flop u_no_such_launch u_no_such_capture\n' > "$work/links.txt"
+FLAT_TIMING_BUILD=$work/margin FLAT_CONSTRAINTS=$root/tests/cases/flat_timing FLAT_LINKS=$work/links.txt \
   "$root/scripts/flat_timing.sh" "$top" "$partition" "${3:-$work/no_spef}" "${4:-$work/no_spef}" > "$work/margin.log" 2>&1
 margin_status=$?
 echo "timing without the partition's netlist"
@@ -37,6 +38,7 @@ expect() {
 expect margin "miss: setup -[0-9.]* ns in func at slow"
 expect margin "miss: hold -[0-9.]* ns in func at fast"
 expect margin "miss: setup -[0-9.]* ns in shift at slow"
+expect margin "miss: 0 of 1 stitched links timed in shift at fast"
 expect margin "^flat_timing: FAIL"
 expect missing "^flat_timing: FAIL, no netlist or database at .*no_such_netlist.v"
 for status in $margin_status $missing_status; do
