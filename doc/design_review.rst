@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 and the plan. Each of them worked concrete cases through it, recomputed its budgets against the kit's Liberty and LEF
 files, and reported only faults shown by a failing case. A second review of the plan later added the cases S1 to S5,
 and a review of the closure and late-change plan after the first full pass added L1 and E1 to E5. E6 was added
-when the late change was specified, and E7 to E9 for release 1.1, from the open items of release 1.0. The plan was changed as stated below, and each row names the test or run that
+when the late change was specified, E7 to E9 for release 1.1, from the open items of release 1.0, and G1 to G5 from
+a review of the plan for release 1.2. The plan was changed as stated below, and each row names the test or run that
 covers it.
 
 First review
@@ -250,3 +251,63 @@ Closure and late-change review
 The testbench compares the pixel outputs in every pixel clock, so these runs check that an inverted beam sends 0
 wherever the readout blanks it. The overflow and interlock tests of the last run start from a power-up reset and
 leave every beam positive.
+
+
+Release 1.2 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - A first rule took a link only where the launching flop's clock arrives no later than the new flop's, which
+       is the late-capture case that eats hold. The worst shift hold at the fast corner in release 1.1 is
+       +0.070 ns on a Q-to-SCD link whose capture clock is 0.195 ns late, against 0.322 ns of skew, one
+       ``buf_1`` adds only about 50 ps there, and the ECO session read only the functional constraints with
+       ``scan_en`` at 0, so it could not see shift hold on SCD.
+     - Links in which neither hop has a capture clock later than its launch clock come first. Each hop keeps
+       0.1 ns of shift hold at the fast corner in the ECO's own session, which holds the shift constraints. No link
+       needs a lockup latch.
+     - ECO report of each link's hold on the placement estimate and on the flow's extraction (runs/025); flat
+       timing of each link at every corner on signoff's parasitics, and signoff hold in the shift mode (runs/026)
+   * - G2
+     - serious
+     - Release 1.1 leaves about 3 of 12 ``buf_1`` and 1 of 12 ``mux2_1`` free. Scan enable for eight SCE pins
+       takes one or two buffers, and hold delay on up to 16 links more, so new cells would go in and the change
+       would not be metal-only.
+     - The spares were counted before the run, with free ``xor2_1`` (28) and inverter pairs as reserve. The scan
+       enables join existing nets of the scan enable's tree with room under the fanout limit, and no link needed
+       hold delay, so the stage takes no spare and adds no cell.
+     - ECO report: spares free by type, new cells 0 (runs/025, runs/026)
+   * - G3
+     - serious
+     - The stitch order runs in bands across the core, so the 64 ``lb_wdata`` registers lie on one or two chains.
+       One new flop per chain puts most B registers outside the ``[frozen]`` exceptions, and the logic check fails
+       on their moved SCD.
+     - Only ``lb_wdata`` registers are taken as B, and several new flops may go into one chain. All eight went
+       into chain 4 (628 shift clocks against a mean of 621), so the exceptions need no new name.
+     - signoff ``frozen`` at the ECO level (runs/026)
+   * - G4
+     - medium
+     - A chain file with no clock edge per cell mispredicts every bit after the first falling-edge vector
+       register, which shares a shift slot with the flop before it. A check that only reads internal Q pins misses
+       an error at the chain's tail (scan-out buffer, ``test_mode`` output mux, pad).
+     - The file gives each cell's clock edge and shift slot. The check also unloads each chain and compares the
+       bits at the file's scan-out port, and holds the file's pad to the netlist.
+     - own scan chain check on the three final netlists, seen failing on a swapped pair, a wrong length, a wrong
+       edge and a wrong scan-out pad (tests/cases/scan_chain_check, runs/025)
+   * - G5
+     - medium
+     - The record check compares figures within 2%, ``[frozen]`` compares the ECO with the same build's top, and
+       the release 1.1 manifest has no DEF hash, so nothing showed that the top and the partition are unchanged. A
+       clean rebuild of release 1.1 reproduced every netlist's SHA-256 and no GDS's.
+     - The release run compares the netlist SHA-256 of ``placid_rip`` and ``sort_network`` with release 1.1's
+       manifest and fails on a difference. The manifest gains the DEF hash and date-free hashes of GDS and SPEF.
+     - release record (runs/026)

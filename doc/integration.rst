@@ -348,14 +348,139 @@ rasterized.
 Scan test
 ---------
 
-In scan shift, ``test_mode``, ``scan_en`` and ``rst_n`` are high and ``clk_core`` runs at up to 25 MHz. The eight
-scan inputs are ``vec_data[7:0]`` and the eight outputs ``pix_data[7:0]``. Each chain takes 620 or 621 shift
-clocks, and the partition's four chains each form part of one of them (runs/024). ``laser_en`` stays low while
-``test_mode`` is high. The late change puts none of its flip-flops on the chains (runs/024).
+Both chip databases have eight chains on ``clk_core``, with scan data in on ``vec_data[7:0]`` and out on
+``pix_data[7:0]`` (chain i from ``vec_data[i]`` to ``pix_data[i]``). The partition's four chains each form part of
+chains 0 to 3. Every domain runs on ``clk_core`` through its test clock mux while ``test_mode`` is high, and
+``laser_en`` stays low. The chain lengths in shift clocks are these (runs/026):
 
-The shift constraints time the scan ports against ``clk_core`` at 40 ns with 10 ns input and output delays. The
-constraints hold two modes, ``func`` and ``shift``. A capture cycle (``test_mode`` high, ``scan_en`` low) is not
-timed as a separate mode.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - database
+     - shift clocks of chains 0 to 7
+   * - ``placid_rip``
+     - 620, 620, 621, 620, 620, 621, 620, 620
+   * - ``placid_rip_eco``
+     - 620, 620, 621, 620, 628, 621, 620, 620
+   * - ``sort_network`` (its own chains 0 to 3)
+     - 380, 381, 380, 381
+
+In ``placid_rip_eco`` the late change's eight flip-flops (the four POLARITY bits and their copy per facet) are on
+chain 4, each between two registers that were neighbours on the signed-off top's chain, so chain 4 is eight shift
+clocks longer there.
+
+Apply the test as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - pin
+     - shift
+     - capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``rst_n``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk_core``
+     - up to 25 MHz (40 ns)
+     - up to 25 MHz (40 ns)
+   * - ``vec_data[7:0]``
+     - scan data in, changed at each rising edge and stable 10 ns after it
+     - primary inputs
+   * - ``pix_data[7:0]``
+     - scan data out, valid 10 ns before each rising edge
+     - primary outputs
+   * - ``pix_clk``, ``vec_strobe``, ``spi_sclk``
+     - unused, held low
+     - unused, held low
+   * - ``spi_cs_n``, ``interlock``, ``sos``, ``index``
+     - held at 1, 1, 0 and 0
+     - primary inputs
+
+Load a chain with L shift clocks, where L is its length in the chain file, and stop the clock low. Unloading shows
+the last cell's bit at ``pix_data[i]`` before the first rising edge, so the next pattern can be shifted in while the
+last one is shifted out.
+
+The shift constraints time the scan ports against ``clk_core`` at 40 ns with 10 ns input and output delays, at
+every corner. They set no case analysis on ``scan_en``, so both inputs of each scan flip-flop's multiplexer are
+timed, and the capture paths (D pins, with ``test_mode`` high and every domain on ``clk_core``) are timed in the
+shift mode at 40 ns. For example, the hold of ``u_line_reader/read_word[11]`` to the D pin of
+``u_line_reader/read_word[12]`` is +0.088 ns at the fast corner in handoff/placid_rip/timing_shift_fast.rpt
+(runs/024). A capture cycle therefore needs no mode of its own. Two kinds of capture path are not timed there, as in
+the functional mode. The first stages of the ``sos`` and ``index`` synchronizers take asynchronous inputs, which are
+bounded by an 8 ns maximum delay with no hold check, and ``pix_clk_out`` is a forwarded clock. These are the only
+unconstrained endpoints that OpenSTA's ``check_setup`` lists in the shift mode on the signed-off top's netlist.
+
+Chain file
+~~~~~~~~~~
+
+Each hand-off folder holds ``scan_chains.txt``, the description of that database's scan chains for the test
+program. ``scripts/scan_chains.tcl`` writes it from the final database. It traces every chain from its scan-out
+port back to its scan-in port, pin by pin, with ``test_mode``, ``rst_n`` and ``scan_en`` high, and fails on any
+cell that it cannot resolve. It also checks every chain against the flow's chain report (flip-flops, partition
+flip-flops, falling-edge flip-flops, lockup latches, first and last flip-flop, shift clocks, and at
+``placid_rip_eco`` the place of each stitched flip-flop), and checks that every scan flip-flop whose scan enable is
+not tied low lies on exactly one chain. ``make scan-chains-LEVEL`` (LEVEL is ``sort_network``, ``placid_rip`` or
+``placid_rip_eco``) writes the file into the level's build folder, and ``make handoff`` copies it from there.
+
+The file is plain text with one record a line and fields separated by single spaces. A line that starts with ``#``
+is a comment. The header comments name the source database and list the spare flip-flops that are off the chains
+because their scan enable is tied low (twelve at ``placid_rip``, four at ``placid_rip_eco``). Instance names are
+those of the level's ``final.v`` without the Verilog escape, as in ``u_line_reader/lb_wdata[57]$_DFFE_PN0P_``. A
+cell of the partition in a chip file is named ``u_sort_network/`` followed by its name in the partition's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - record
+     - meaning
+   * - ``design NAME``
+     - the level's top module (``placid_rip`` for both chip databases)
+   * - ``procedure test_mode=1 rst_n=1 scan_en=1 clock=clk_core``
+     - the shift conditions under which the chains were traced
+   * - ``chains N``
+     - the number of ``chain`` blocks that follow, numbered 0 to N-1 in order
+   * - ``chain I length L cells C scan_in PORT PAD scan_out PORT PAD inverted V``
+     - opens chain I: L shift clocks to load it, C ``cell`` records, the scan-in and scan-out ports with the pad
+       instance that each passes through (``-`` in the partition's file), and V, the parity of inversions from the
+       scan-in port to the scan-out port
+   * - ``cell SLOT EDGE INV KIND NAME``
+     - one storage element, in shift order from scan in to scan out: its shift slot, its clock edge in shift
+       (``rise``, ``fall`` or ``low``), the parity of inversions from the scan-in port to its Q, its kind
+       (``flop`` or ``lockup``) and its instance name
+   * - ``segment begin DESIGN INDEX INSTANCE``, ``segment end DESIGN INDEX INSTANCE``
+     - bracket the cells of chain INDEX of the partition DESIGN placed as INSTANCE, listed with the chip's slots,
+       edges and parities
+   * - ``end I``
+     - closes chain I
+
+A ``rise`` cell captures at the rising edge of ``clk_core`` and a ``fall`` cell at the falling edge, because its
+clock passes an odd number of inverters. A ``low`` cell is a lockup latch (``sg13g2_dllrq_1``) whose ``GATE_N``
+pin is on the clock of the flip-flop before it, so it is transparent while ``clk_core`` is low. The first cell of a
+chain has slot 1. A ``fall`` or ``low`` cell that follows a ``rise`` cell has the same slot, and every other cell
+in these chains has the slot of the cell before it plus one. The writer refuses a ``low`` cell after a ``fall`` or
+``low`` cell, which no chain has. The chain's length is its largest slot.
+
+To load a chain, hold the shift conditions and apply bit b[k] at the scan-in port before rising edge k+1, for
+k = 0 to L-1, and stop the clock low after the falling edge of period L. A cell with slot S and parity INV then
+holds b[L-S] XOR INV. To unload it, keep shifting: the scan-out port shows b[k] XOR V before rising edge L+1+k.
+
+At both chip databases chain 7 holds 621 flip-flops and 4 lockup latches in 620 shift clocks, because the
+falling-edge register ``u_vector_rx/high_half[1]`` shares a slot with the flip-flop before it. No chain is
+inverted.
+
+``make own-checks`` and ``make eco-own-checks`` check each chain file against a simulation of the final netlists
+(``scripts/scan_chain_check.sh``). The check loads every chain with patterns in which each slot gets its own code,
+reads every listed cell's Q after each load and compares it with the bit that the file predicts, then unloads the
+chain and compares each bit at the file's scan-out port.
 
 Hand-off files
 --------------
@@ -383,6 +508,13 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
    * - ``final.v``
      - netlist of the final database
      - the same
+   * - ``final.def``
+     - the DEF that the GDS is streamed from
+     - the same
+   * - ``scan_chains.txt``
+     - the eight chains in shift order, with their ports, pads, clock edges and the partition's segments (see
+       Chain file)
+     - the partition's four chains
    * - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``
      - signoff's parasitics of each corner
      - the same
@@ -401,15 +533,18 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
      - the same
 
 Every pin list and report starts with a line that names its generator and the run, and these small text files are
-also copied into the repository's handoff/ folder. The target writes build/handoff/manifest.txt with the SHA-256 and
-size of each GDS, netlist and SPEF, and the run record copies it. runs/024 holds the manifest of release 1.1 for
-both chip databases and the partition.
+also copied into the repository's handoff/ folder, with the chain files. The target writes build/handoff/manifest.txt
+with the SHA-256 and size of each GDS, netlist, DEF, SPEF and chain file, and a date-free SHA-256 of each GDS and
+SPEF, and the run record copies it. When you build the same commit again, the SHA-256 of every netlist and DEF
+repeats, and so does the date-free SHA-256 of every GDS and SPEF, while their plain SHA-256 changes with the write
+date that both formats carry. The date-free hash of a GDS is taken with the date fields of its BGNLIB and BGNSTR
+records set to zero, and that of a SPEF without its ``*DATE`` line. runs/024 holds the manifest of release 1.1 and
+runs/026 that of release 1.2. A release run compares the netlists of ``placid_rip`` and ``sort_network`` with the
+manifest of release 1.1 (``make release-compare``) and fails on any difference.
 
 Known limits
 ------------
 
-* The eight flip-flops of the late change (the four POLARITY bits and their copy per facet) are not on a scan
-  chain, and their scan inputs are tied low (runs/024). Faults on them are seen only through functional paths.
 * The hand-off timing reports are made by OpenSTA on the flat netlist that signoff exported from each final
   database, with signoff's parasitics of the corner. The top's reports time the partition through its Liberty
   view, so the partition's internal paths appear only in the partition's reports. The project's flat timing covers

@@ -426,7 +426,9 @@ gates ``sg13g2_slgcp_1`` with ``scan_en`` on their test input. A lockup latch si
 clock branches of different domains, and no chain ends on a synchronizer's first stage. Each scan input reaches
 its chain through an AND gate with ``scan_en``. In the functional mode the gate holds the chain's first register and
 the partition's scan input at 0, so that ``vec_data`` drives no scan path there, and the hold delay that the shift
-mode needs after the pad stays off the functional vector paths.
+mode needs after the pad stays off the functional vector paths. The late change stitches its eight flip-flops into
+chain 4 of ``placid_rip_eco``, which then takes 628 shift clocks (see ECO). The hand-off describes every chain cell
+by cell in a chain file, and the integration notes give its layout and the test procedure.
 
 Timing targets
 --------------
@@ -489,7 +491,7 @@ where no spare is that close does a new diode take the place of fill cells.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, ECO on the signed-off top (runs/024)
+   * - figure, ECO on the signed-off top (runs/026)
      - value
    * - spare instances used
      - 119 (118 gates and flip-flops, 1 antenna diode)
@@ -499,12 +501,36 @@ where no spare is that close does a new diode take the place of fill cells.
      - 1 spare taken of 28, 0 new
    * - flip-flops for the new registers, from spares
      - 8 of 12
-   * - placed instances touched
-     - 188 of 138,594 (0.14%, limit under 2%)
+   * - placed instances touched, scan stitching included
+     - 196 of 138,594 (0.14%, limit under 2%)
    * - router markers after the ECO
      - 0
 
-The eight flip-flops (four POLARITY bits and four facet copies) are spare ``sg13g2_sdfrbp_1`` with their scan
-enable and scan data tied low, so they do not join a scan chain and are never shifted. Stuck-at faults on their D
-inputs and Q outputs are observed only through functional paths and are not covered by the scan chains. The chains
-are those of the signed-off top.
+A second stage of the patch puts the eight flip-flops (four POLARITY bits and four facet copies) on the scan
+chains. Each goes into a link A to B between two scan flip-flops of one chain on ``clk_core``: its scan data
+takes A's Q, and B's scan data moves to its Q. B is one of the line reader's ``lb_wdata`` registers, which the
+change already touches and which lie about 30 um from the spare cluster, so several of the new flip-flops may go
+into one chain within the 10% balance. The stage times each candidate link in the shift mode at the fast corner on
+the placement estimate, prefers links in which neither hop has a capture clock later than its launch clock, and
+takes a link only where both hops keep 0.1 ns of hold, which covers the difference between the flow's extraction
+and signoff's. No link needs a lockup latch, since every register on these links is on ``clk_core``. Each new
+flip-flop's scan enable joins the nearest net of the scan enable's buffer tree that has room under the fanout
+limit of 8, so the stage takes no further spare and adds no cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - scan figure of the late change (runs/026)
+     - value
+   * - flip-flops stitched, all into chain 4
+     - 8
+   * - chain 4, shift clocks
+     - 628 (620 on the signed-off top)
+   * - balance of the eight chains
+     - 620 to 628, 1.3% of the mean
+   * - worst shift hold of a stitched hop, fast corner, flow's extraction
+     - +0.12 ns
+   * - cells added for scan enable or hold
+     - 0
+

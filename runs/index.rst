@@ -267,3 +267,12 @@ sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement
      - 0
      - 0
      - 502,821 um2 cells, 52.99% at placement; ECO 188 of 138,594 instances touched (0.14%)
+   * - :doc:`025-scan-on-late-change`
+     - 7034444
+     - placid_rip_eco, scan stitching of the late change and chain files, record build
+     - +0.382 ECO
+     - 0
+     - +0.070 ECO, stitched hops +0.153 at fast
+     - 0
+     - 0
+     - 0 spare cells and 0 new cells for scan; ECO 196 of 138,594 instances touched (0.14%)

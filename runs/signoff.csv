@@ -27,12 +27,12 @@ placid_rip_eco,exceptions,23
 placid_rip_eco,hold_slack_ns,0.06988
 placid_rip_eco,max_delays_ns,8
 placid_rip_eco,period_ns,8.695
-placid_rip_eco,power_mw,42.5911
+placid_rip_eco,power_mw,42.5907
 placid_rip_eco,setup_slack_ns,0.381609
 placid_rip_eco,sos_extra_clocks_across_runs,0
 placid_rip_eco,synth_cells,20125
-placid_rip_eco,timed_endpoints,21881
-placid_rip_eco,wire_length_um,1.79649e+06
+placid_rip_eco,timed_endpoints,21905
+placid_rip_eco,wire_length_um,1.79728e+06
 sort_network,bench_facet_cycles,5715
 sort_network,bench_sos_extra_clocks,4
 sort_network,bench_sos_extra_spread,0

@@ -90,9 +90,11 @@ and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, KLayo
 | `make views` | both levels to GDS and the partition's LEF and Liberty views |
 | `make -j3 signoff` | every level from a clean checkout to GDS, the ECO included, a trial router session on the top, then `signoff run` on `sort_network`, `placid_rip` and `placid_rip_eco`, signoff's routing check on the trial and the own checks on both chip databases; `SIGNOFF_FLAGS=--release` for a release |
 | `make eco-rtl eco-bench eco eco-layout` | the image inversion: the patched RTL copy, its bench, the ECO on the routed top and its GDS |
-| `make eco-own-checks` | scan flush, four-state run, clock report and flat timing on the ECO database, utilization on the placed top, and the touch count |
-| `make handoff HANDOFF_RUN="runs/NNN, commit X"` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin list, timing and IR reports of both chip databases and the partition, after `make signoff`; the reports go to handoff/ |
-| `make own-checks` | scan flush of both levels, four-state run, clock report and flat timing on the final databases, and utilization of both levels at placement |
+| `make eco-own-checks` | scan flush, chain file check, four-state run, clock report and flat timing (with each stitched scan link) on the ECO database, utilization on the placed top, and the touch count |
+| `make handoff HANDOFF_RUN="runs/NNN, commit X"` | GDS, DEF, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin list, scan chain file, timing and IR reports of both chip databases and the partition, and a manifest with hashes that repeat across builds, after `make signoff`; the reports and chain files go to handoff/ |
+| `make own-checks` | scan flush and chain file check of both levels, four-state run, clock report and flat timing on the final databases, and utilization of both levels at placement |
+| `make scan-chains-LEVEL` | the scan chain file of a level's final database, traced from it and checked against the chain report |
+| `make release-compare` | the netlists of `placid_rip` and `sort_network` against release 1.1's manifest (runs/024); part of `make signoff SIGNOFF_FLAGS=--release` |
 | `make sram-hold` | worst hold of each SRAM pin group in both modes at every corner (`SRAM_HOLD_SPEF` may name sign-off's parasitics folder) |
 | `make picture` | redraws the layout picture (`PICTURE_DB`, `PICTURE_PNG`) |
 
