@@ -4,7 +4,7 @@ Integration notes
 placid-rip is a 59-pad chip in IHP SG13G2 for a 100-lead QFP. Its top, ``placid_rip``, holds the pad ring, the
 logic, ten SRAMs and one hardened partition, ``sort_network``. Two chip databases are delivered with the same pads
 and outline: ``placid_rip``, the signed-off chip, and ``placid_rip_eco``, the same layout with the per-beam image
-inversion added as an ECO. Both pass signoff in release 1.1 (runs/024). These notes are for the chip integration,
+inversion added as an ECO. Both pass signoff in release 1.2 (runs/026). These notes are for the chip integration,
 the board and the software that bring placid-rip into an imager. The behaviour at the pins is in the interface
 document, and the plan is in the specification.
 
@@ -413,7 +413,7 @@ every corner. They set no case analysis on ``scan_en``, so both inputs of each s
 timed, and the capture paths (D pins, with ``test_mode`` high and every domain on ``clk_core``) are timed in the
 shift mode at 40 ns. For example, the hold of ``u_line_reader/read_word[11]`` to the D pin of
 ``u_line_reader/read_word[12]`` is +0.088 ns at the fast corner in handoff/placid_rip/timing_shift_fast.rpt
-(runs/024). A capture cycle therefore needs no mode of its own. Two kinds of capture path are not timed there, as in
+(runs/026). A capture cycle therefore needs no mode of its own. Two kinds of capture path are not timed there, as in
 the functional mode. The first stages of the ``sos`` and ``index`` synchronizers take asynchronous inputs, which are
 bounded by an 8 ns maximum delay with no hold check, and ``pix_clk_out`` is a forwarded clock. These are the only
 unconstrained endpoints that OpenSTA's ``check_setup`` lists in the shift mode on the signed-off top's netlist.
@@ -556,9 +556,10 @@ Known limits
   (runs/024).
 * The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/024).
 * ``placid_rip_eco`` was built on the signed-off top from 118 spare gates and flip-flops, and it adds no cell, so
-  the change is metal-only. Its one antenna repair joined ``spare_127_sg13g2_antennanp``, one of the spare
+  the change is metal-only. Its eight flip-flops are on scan chain 4, and the stitching took no further spare
+  (runs/025). Its one antenna repair joined ``spare_127_sg13g2_antennanp``, one of the spare
   cluster's diodes, to ``u_spi_regs/u_registers/address[0]``, 5.5 um from the spare NOR2 that the net feeds. It
-  touches 188 of the 138,594 placed instances (0.14%) with 0 router markers. It passes signoff with setup
+  touches 196 of the 138,594 placed instances (0.14%) with 0 router markers. It passes signoff with setup
   +0.382 ns, hold +0.070 ns, IR drop of 0.400% on VDD and 0.428% on VSS, and 42.59 mW on the workload with two
-  beams inverted, and the own checks pass on it (runs/024). The other figures in these notes are the signed-off
+  beams inverted, and the own checks pass on it (runs/026). The other figures in these notes are the signed-off
   top's.

@@ -501,3 +501,5 @@ each rising edge, and are valid 10 ns before the next one.
 
 Each chain shifts in the number of clocks that the flow's chain report gives. That is its flop count, less one for
 the two falling-edge flops of the vector capture, which take their bit in the same clock as the flop before them.
+With POLARITY (``placid_rip_eco``), chain 4 also holds the register's four bits and their copy per facet and takes
+eight more clocks. The hand-off's chain file lists every chain cell by cell, in shift order.

@@ -276,3 +276,12 @@ sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement
      - 0
      - 0
      - 0 spare cells and 0 new cells for scan; ECO 196 of 138,594 instances touched (0.14%)
+   * - :doc:`026-release-1.2`
+     - a6a6fb4
+     - all three levels, make signoff with signoff --release, own checks, hand-off (release 1.2)
+     - +0.381 top, +0.382 ECO
+     - 0
+     - +0.070 top, +0.070 ECO
+     - 0
+     - 0
+     - netlists of top and partition equal release 1.1's; ECO 196 of 138,594 instances touched (0.14%)

@@ -11,33 +11,35 @@ driver, aligned to the start-of-scan pulse of every facet. The chip is built in 
 The signed-off top (`placid_rip`, release 1.1): ten SRAMs in blue-grey, `sort_network` in green, standard and
 fill cells in light blue, the spare cells for late changes in orange beside the line buffers' write-word
 registers, with the spare antenna diodes as orange specks beside the register file and the merge, pads around.
-It is drawn from the final database of the record build of runs/024, which the release run rebuilt unchanged.
+It is drawn from the final database of the record build of runs/024, which the release runs of releases 1.1 and
+1.2 rebuilt unchanged.
 doc/images/top_clock_tree.png shows the clock trees of an earlier run.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 2f2b689. From a clean checkout of it, with an empty build folder and 8 threads,
+Release 1.2 is commit a6a6fb4. From a clean checkout of it, with an empty build folder and 8 threads,
 `make -j3 signoff SIGNOFF_FLAGS=--release` rebuilt `sort_network`, `placid_rip` and the late change
-`placid_rip_eco` to GDS, ran `signoff run --release` on all three and the own checks on both chip databases, and
-`make handoff` wrote the hand-off files (runs/024, 1 h 29 min of wall time). signoff/pending is empty, and the design
-is signed off in full. Two databases are delivered with the same pads, outline, SRAMs and partition:
+`placid_rip_eco` to GDS, ran `signoff run --release` on all three, the own checks on both chip databases and the
+comparison with release 1.1, and `make handoff` wrote the hand-off files (runs/026, 1 h 25 min of wall time).
+signoff/pending is empty, and the design is signed off in full. Two databases are delivered with the same pads,
+outline, SRAMs and partition:
 
 - `placid_rip`, the signed-off chip;
 - `placid_rip_eco`, the same layout with the per-beam image inversion for negative resist (register POLARITY),
   added as a metal-only ECO from spare cells.
 
-Release 1.1 differs from release 1.0 (runs/017) in its floorplan and closure, not in its RTL, which is frozen at
-commit 934b65a. The partition is now sized from its expected placed area and starts at 52.94% instead of 54.96%,
-and the top's die grew from 2,641 um to 2,648 um, inside the corrected die-area goal (runs/020). Every SRAM input
-has at least 96 ps of hold at the fast corner, where release 1.0 had 1.6 ps (runs/021). The late change takes its
-antenna diodes from 28 spare diodes and adds no cell (runs/022). Survivor 97 of the ECO level's mutant draw has
-its reason in runs/023.
+What changed from release 1.1 (whose figures stay in runs/024): the late change's eight flip-flops are now on
+scan chain 4 of `placid_rip_eco`, stitched by `make eco` between line-reader registers whose links keep at least
+0.15 ns of shift hold at the fast corner, with no added cell (runs/025). The hand-off gains a chain file for each
+database, which an own check loads and unloads in simulation, and a manifest whose DEF and date-free GDS and SPEF
+hashes repeat across builds. `placid_rip` and `sort_network` have the netlists of release 1.1, which the release
+run checks by SHA-256.
 
 ## Targets
 
-Every figure comes from runs/024 (release 1.1, commit 2f2b689) unless the row names another run. The three
+Every figure comes from runs/026 (release 1.2, commit a6a6fb4) unless the row names another run. The three
 databases of the release run are the same as those of the record build it follows (the same SHA-256 of every DEF
-and netlist).
+and netlist), and `placid_rip` and `sort_network` are those of release 1.1 (runs/024).
 
 | target | limit | `placid_rip` | `placid_rip_eco` | pass or miss, check |
 |---|---|---|---|---|
@@ -48,21 +50,24 @@ and netlist).
 | starting utilization, partition | 53% | 52.94% at placement (612.96 x 619.92 um) | unchanged | pass, utilization script, floorplan check |
 | setup, routed (signoff, slow, OCV, 0.3 ns) | 0 ns | +0.381 ns top, +1.397 ns partition | +0.382 ns | pass, signoff slack |
 | hold, routed (signoff, every corner) | 0 ns | +0.070 ns top, +0.087 ns partition | +0.070 ns | pass, signoff slack |
-| hold at the SRAM inputs, fast corner (signoff's parasitics) | +0.020 ns | data +0.096, address +0.211, enables +0.161 ns | the top's SRAM nets are unchanged | pass, SRAM hold report (runs/021) |
+| hold at the SRAM inputs, fast corner (signoff's parasitics) | +0.020 ns | data +0.096, address +0.211, enables +0.161 ns (runs/024) | the top's SRAM nets are unchanged | pass, SRAM hold report (runs/021) |
 | flat timing of both levels, 2 modes, 3 corners | 0 ns | setup +0.381 ns, hold +0.0705 ns | setup +0.382 ns, hold +0.0699 ns | pass, own flat timing |
-| clock insertion, skew of `clk_core` over both levels | 3.5 ns, 0.6 ns | 2.964, 0.322 ns slow | 2.964, 0.319 ns slow | pass, own clock report |
+| clock insertion, skew of `clk_core` over both levels | 3.5 ns, 0.6 ns | 2.964, 0.322 ns slow (runs/024) | 2.964, 0.319 ns slow (runs/024) | pass, own clock report |
 | clock slew at typical | 150 ps | 116 ps | 116 ps | pass, signoff clocks |
 | static IR drop | 2.0% top, 1.0% partition | 0.43% top, 0.034% partition | 0.43% | pass, signoff ir |
 | power on the workload (typical) | none | 42.71 mW | 42.59 mW | signoff power |
 | DRC, LVS, antenna | clean | clean at both levels | clean | pass, signoff drc, lvs, antenna |
 | router markers | 0 | 0 after the timing ECO, 0 after the trial session | 0 after `make eco` | pass, signoff routing |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | pass, signoff coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; partition 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | pass, signoff mutants; survivors in runs/013, runs/023, runs/024 |
-| scan chains | 8, within 10% | 620 or 621 shift clocks, all flush | the same chains; the 8 new flip-flops are off them | pass, own scan flush |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (runs/024) | 100% lines, 99.5% branches (runs/024) | pass, signoff coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; partition 29 of 30, 17 of 20 | 28 of 30, 18 of 20 | pass, signoff mutants; survivors in runs/013, runs/023, runs/024, runs/026 |
+| scan chains | 8, within 10% | 620 or 621 shift clocks, all flush | 620 to 628 shift clocks, the 8 new flip-flops on chain 4, all flush | pass, own scan flush |
+| chain file against the netlist | every cell and scan-out bit as predicted | 4,968 cells, 11 loads; partition 1,522 cells | 4,976 cells, 11 loads | pass, own chain file check |
+| shift hold of the stitched hops (signoff's parasitics) | 0.1 ns at the flow's extraction | - | +0.153 ns fast, +0.270 typical, +0.472 slow (runs/025) | pass, ECO report, own flat timing |
 | four-state run | no unknown control output | 14 outputs known | 14 outputs known | pass, own four-state run |
-| ECO touch count | under 2% | - | 188 of 138,594 placed instances (0.14%) | pass, own touch count |
+| ECO touch count | under 2% | - | 196 of 138,594 placed instances (0.14%) | pass, own touch count |
 | what the ECO may change | `[frozen]` | - | ports, pins, outline, placement, clock tree, logic and top-metal grid unchanged but the listed exceptions | pass, signoff frozen |
-| ECO cells | metal-only | - | 118 spare gates and flip-flops, 1 spare antenna diode, no new cell | pass, ECO report (runs/022, runs/024) |
+| ECO cells | metal-only | - | 118 spare gates and flip-flops, 1 spare antenna diode, no new cell; scan stitching takes no spare | pass, ECO report (runs/022, runs/025) |
+| netlists of the kept levels | release 1.1's SHA-256 | `placid_rip` and `sort_network` equal | - | pass, `make release-compare` |
 
 ## Documents
 
@@ -99,34 +104,39 @@ and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, KLayo
 | `make picture` | redraws the layout picture (`PICTURE_DB`, `PICTURE_PNG`) |
 
 Build results go to build/, which is not part of the repository. `make -j3 signoff` and `make handoff` from a clean
-checkout took 1 h 29 min at 8 threads (runs/024).
+checkout took 1 h 25 min at 8 threads (runs/026).
 
 ## Status
 
 Closed:
 
 - Both chip databases and the partition pass `signoff run --release` from a clean checkout with signoff/pending
-  empty (runs/024), and the own checks pass on both chip databases. The RTL is frozen at commit 934b65a.
+  empty (runs/026), and the own checks pass on both chip databases. The RTL is frozen at commit 934b65a.
+  `placid_rip` and `sort_network` have release 1.1's netlists (runs/024), which the release run checks.
 - Both levels start at 53.0 +/- 0.2% at placement, which the utilization script and the floorplan check judge
   (runs/020). The die-area goal now spans both levels at 53%.
 - Every SRAM input has at least +0.096 ns of hold at the fast corner on sign-off's parasitics (runs/021).
 - The image inversion is a metal-only ECO on the signed-off routed top (eco/, `make eco`): 118 spare gates and
-  flip-flops and one spare antenna diode, no new cell, 0 router markers, 0.14% of placed instances touched. The 8
-  new flip-flops are timed in both modes on the core clock tree but are not on a scan chain, so faults on them are
-  seen only through functional paths.
-- The hand-off files are written by `make handoff`; the pin lists and the timing and IR reports are in handoff/,
-  and runs/024 lists the size and SHA-256 of each GDS, netlist and SPEF.
+  flip-flops and one spare antenna diode, no new cell, 0 router markers, 0.14% of placed instances touched. Its 8
+  new flip-flops are on scan chain 4, stitched with no further spare and at least 0.15 ns of shift hold at the
+  fast corner on signoff's parasitics (runs/025).
+- The hand-off files are written by `make handoff`; the pin lists, chain files and the timing and IR reports are
+  in handoff/, and runs/026 lists the size and SHA-256 of each GDS, netlist, DEF, SPEF and chain file, with the
+  date-free hashes of GDS and SPEF that repeat across builds.
 
 Open:
 
 - The mutant draws leave the survivors that runs/013 and runs/023 explain, each without a test that a pin could
   show: `ack_seen` stuck at 0, a clock gate's test enable stuck at 0 and the saturation test of `facet_cycles` at
   the top, five registers of the partition without a reset, and at the ECO level also the test-mode bypass of a
-  pixel FIFO's read-side reset synchronizer (runs/024 lists them).
-- The hand-off and touch-count scripts' own bad-input cases need a final database, so CI does not run them.
+  pixel FIFO's read-side reset synchronizer (runs/024 and runs/026 list them).
+- The hand-off and touch-count scripts' own bad-input cases need a final database, so CI does not run them. The
+  chain file writer's and check's cases, the manifest's and the release comparison's run in CI.
+- No chain has an inverted scan path or a lockup latch after a falling-edge flip-flop, so the chain file's rules
+  for those are exercised only by the tests' broken copies (runs/025).
 
 The project's own checks: `make own-checks` and `make eco-own-checks` run the scan flush of every chain, the
-four-state run, the clock report, flat timing and utilization (and the ECO's touch count), and
+chain file check, the four-state run, the clock report, flat timing and utilization (and the ECO's touch count), and
 `make test-own-checks` shows each of them failing on a bad input. `make route-trial` reroutes every net at the
 partition on the final top and runs signoff's routing check on it. `tests/cases/eco_touch_count/run.sh` shows the
 touch count failing on a bad input. The doc/integration.rst section on known limits lists what the hand-off
