@@ -11,7 +11,7 @@ include flow/Makefile.inc
 include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: signoff own-checks four-state-final scan-flush-sort_network scan-flush-placid_rip four-state clock-report flat-timing utilization test-own-checks picture ci lint unit bench model check-model function function-sort_network function-placid_rip \
+.PHONY: power-classes signoff own-checks four-state-final scan-flush-sort_network scan-flush-placid_rip four-state clock-report flat-timing utilization test-own-checks picture ci lint unit bench model check-model function function-sort_network function-placid_rip \
   early early-sort_network early-placid_rip place tools
 
 # Check that the installed tools are there
@@ -125,7 +125,7 @@ scan-chain-check-placid_rip:
 .PHONY: scan-chain-check-sort_network scan-chain-check-placid_rip
 
 test-own-checks:
-	@set -e; for check in four_state scan_flush clock_report flat_timing utilization metal_fill handoff_manifest scan_chains scan_chain_check; do tests/cases/$$check/run.sh; done
+	@set -e; for check in four_state scan_flush clock_report flat_timing utilization metal_fill handoff_manifest scan_chains scan_chain_check power_classes; do tests/cases/$$check/run.sh; done
 	@tests/cases/release_compare/run.sh --without-build
 
 # Both levels to GDS with their hand-off views, then signoff and the own checks on the final databases. Every
@@ -143,11 +143,25 @@ own-checks:
 	  OWN_PARTITION=$(BUILD_DIR)/sort_network/place.odb || status=1; \
 	exit $$status
 
-# Netlists of the levels that this release keeps, against the earlier release's manifest
-RELEASE_BASE ?= runs/024-release-1.1.rst
-RELEASE_LEVELS = placid_rip sort_network
+# Workload power of each chip database by class, from signoff's instance table and the partition's own run
+power-classes:
+	@for level in placid_rip placid_rip_eco; do \
+	  echo "$$level:"; \
+	  python3 scripts/power_classes.py $(BUILD_DIR)/signoff/$$level --partition $(BUILD_DIR)/signoff/sort_network || exit 1; \
+	done
+
+# What this release keeps, against release 1.2: the partition's final netlist and DEF against its manifest, the
+# top's synthesized netlist and placed DEF against the reference hashes. The top's final netlist is left out,
+# since its clock tree is rebuilt.
+RELEASE_BASE ?= runs/026-release-1.2.rst
+RELEASE_BASE_FILES = sort_network/final.v sort_network/final.def
+RELEASE_REFERENCE ?= runs/027-release-1.2-reference-hashes.rst
+RELEASE_REFERENCE_FILES = placid_rip/synth.v placid_rip/place.def
+RELEASE_NOT_COMPARED = placid_rip/final.v=the top's clock tree is rebuilt in release 1.3
 release-compare:
-	python3 scripts/release_compare.py $(RELEASE_BASE) $(foreach l,$(RELEASE_LEVELS),$(l)=$(BUILD_DIR)/$(l)/final.v)
+	python3 scripts/release_compare.py --not-compared "$(RELEASE_NOT_COMPARED)" \
+	  $(RELEASE_BASE) $(foreach f,$(RELEASE_BASE_FILES),$(f)=$(BUILD_DIR)/$(f)) \
+	  $(RELEASE_REFERENCE) $(foreach f,$(RELEASE_REFERENCE_FILES),$(f)=$(BUILD_DIR)/$(f))
 
 # Every level from a clean checkout to GDS, the late change included, a trial router session on the top, then
 # signoff and the own checks on the three final databases. Independent steps may run side by side (make -j3).
@@ -190,8 +204,9 @@ signoff-own-checks: signoff-sort_network signoff-placid_rip
 signoff-eco-own-checks: signoff-sort_network signoff-placid_rip_eco
 	@$(MAKE) --no-print-directory eco-own-checks || touch $(SIGNOFF_FAILED)
 
-# A release run also holds the kept levels' netlists to the earlier release, as soon as they are written
-signoff-release-compare: $(addprefix final-,$(RELEASE_LEVELS))
+# A release run also holds what it keeps to release 1.2, as soon as the files are written. The partition's final
+# stage writes its netlist and DEF.
+signoff-release-compare: final-sort_network $(BUILD_DIR)/placid_rip/synth.v $(BUILD_DIR)/placid_rip/place.def
 	@$(MAKE) --no-print-directory release-compare || touch $(SIGNOFF_FAILED)
 
 .PHONY: signoff-steps signoff-eco-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks \

@@ -6,7 +6,7 @@ and the plan. Each of them worked concrete cases through it, recomputed its budg
 files, and reported only faults shown by a failing case. A second review of the plan later added the cases S1 to S5,
 and a review of the closure and late-change plan after the first full pass added L1 and E1 to E5. E6 was added
 when the late change was specified, E7 to E9 for release 1.1, from the open items of release 1.0, and G1 to G5 from
-a review of the plan for release 1.2. The plan was changed as stated below, and each row names the test or run that
+a review of the plan for release 1.2, and H1 to H5 from a review of the plan for release 1.3. The plan was changed as stated below, and each row names the test or run that
 covers it.
 
 First review
@@ -311,3 +311,65 @@ Release 1.2 review
      - The release run compares the netlist SHA-256 of ``placid_rip`` and ``sort_network`` with release 1.1's
        manifest and fails on a difference. The manifest gains the DEF hash and date-free hashes of GDS and SPEF.
      - release record (runs/026)
+
+
+Release 1.3 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - 64 of the 92 clock roots are the register file's clock gates. The 192 buffers below them (176 ``buf_16``)
+       draw nothing on the workload, because the gates stay closed, but a power report of the clock network at
+       the clock's own activity counts about 3.8 mW for them. Shrinking them would show about 2.7 mW of saving at
+       the tree stage that ``power_mw`` never sees.
+     - The flow's clock report gives each tree's power at the typical corner with the activity that signoff wrote
+       for a release 1.2 build, and without such a file it leaves the subtrees below the register file's gates
+       out. The gated trees have a row of their own in the flow's report and in the power table by class.
+     - tree power at the tree stage and at global route against signoff's ``power_mw`` of the routed build
+       (runs/028)
+   * - H2
+     - medium
+     - The tree row of the first estimate held every ``buf_16`` and ``buf_8``, the ``pix_clk``, ``vec_strobe``
+       and ``spi_sclk`` trees included (2.09 mW). At 36.0 mW all trees must come to 9.9 mW, and ``buf_2`` leaves
+       alone give about 35.8 mW, 0.2 mW of margin before added hold cells.
+     - The power table splits the trees by clock, and the sizing rule covers every clock's tree. The budget for
+       all trees is 9.0 mW, and the levels above the leaves are sized down as well as the leaves.
+     - signoff ``power_mw`` and the power table by class (runs/028, runs/029)
+   * - H3
+     - medium
+     - ``CTS_BUF_LIST``, ``CTS_ROOT_BUF`` and the cluster settings sit in the settings that ``sort_network`` also
+       reads, so changing them there would rebuild the partition's tree and change its netlist, its DEF and the
+       internal latency that the top balances against. The split and reach buffers took the first entry of the
+       buffer list, so a list that starts at ``buf_2`` would make the 14 split buffers, each driving 8 tree
+       buffers over about 200 um, ``buf_2``.
+     - The top's buffer lists are set in the top's flow configuration alone. The split, reach and delay buffers
+       have settings of their own (``CLOCK_SPLIT_BUF``, ``CLOCK_REACH_BUF``, ``CLOCK_DELAY_BUF``), and the sizing
+       step then fits every one of them to its load.
+     - release comparison of ``sort_network``'s netlist and DEF with release 1.2's (runs/029)
+   * - H4
+     - medium
+     - The release run compared the top's netlist with release 1.1's and would fail on the new tree. The record
+       check holds ``power_mw`` within 2% of 42.71 mW. No recorded hash showed that synthesis and placement are
+       unchanged.
+     - The comparison checks ``sort_network``'s netlist and DEF against release 1.2's manifest, and the top's
+       synthesized netlist and placed DEF against hashes taken once from a clean release 1.2 build. The top and
+       the late change are recorded again.
+     - reference hashes (runs/027), release record (runs/029)
+   * - H5
+     - medium
+     - The flow's clock report gave a worst ``clk_core`` slew of 314 ps at typical at the tree stage and 177 ps on
+       the final database, counting SRAM and partition clock pins, while signoff's clocks check reads 116 ps on
+       register clock pins. Judged at 150 ps on the flow's figure, release 1.2 itself would fail.
+     - The flow's clock report and the own clock report give the slew on register clock pins apart from the SRAM
+       and partition clock pins. The own report judges register pins against 150 ps at the typical corner and
+       every clock pin against its Liberty limit.
+     - signoff ``clocks``, own clock report (runs/028, runs/029)

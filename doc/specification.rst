@@ -409,6 +409,46 @@ most 0.6 ns at every corner. An SRAM clock pin may lead its flip-flops by up to 
 on its inputs. The top's tree is balanced against the partition's internal latency. IHP's fanout limit of 8 applies
 to the tree.
 
+The trunk, the feeders of the spines and the partition, and the spines themselves are ``sg13g2_buf_16`` every
+500 um on their non-default rule. Each band has eight taps at the centres of its register clusters, and the
+middle band a ninth for the register file's 64 clock gates. Below each tap, below each clock gate and below the
+test clock multiplexers of ``pix_clk``, ``vec_strobe`` and ``spi_sclk``, the tool builds a leaf tree with clusters
+of at most 8 sinks within 60 um, on the default routing rule and without dummy loads. Every buffer below the
+trunk and spines starts at ``sg13g2_buf_2`` and steps up to ``sg13g2_buf_4`` or ``sg13g2_buf_8`` until the slew
+at its loads is at most 0.15 ns at the slow corner, or 0.11 ns for a buffer that drives other tree buffers,
+since each stage above the leaves adds to the insertion delay of every sink below it. The sizing runs once on the
+placement estimate after the tree and again on the global routes, where wires detour round the SRAMs. Delay
+buffers that balance the taps, spines, partition and test clock inputs are ``sg13g2_buf_2``. The table gives the
+buffers of the trees by level and their power on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - buffers
+     - cells
+     - power (mW)
+   * - trunk, feeders and spines
+     - TREE_TRUNK
+     - ``buf_16``
+     - TREE_TRUNK_MW
+   * - taps, tree levels, splits and reach buffers
+     - TREE_UPPER
+     - ``buf_2`` to ``buf_8``
+     - TREE_UPPER_MW
+   * - leaf buffers
+     - TREE_LEAF
+     - ``buf_2`` to ``buf_8``
+     - TREE_LEAF_MW
+   * - delay buffers
+     - TREE_DELAY
+     - ``buf_2``
+     - TREE_DELAY_MW
+
+All clock trees together draw TREE_TOTAL mW on the workload at the typical corner (RUN_RECORD), against 16.70 mW
+in release 1.2, whose leaf and level buffers were all ``sg13g2_buf_8`` and ``sg13g2_buf_16``.
+
 The partition's clock pin is 1.44 um deep and 0.84 um high on Metal3, so that the trunk's double-width wire
 (0.4 um) lands inside it and not on the obstruction that covers the partition. A sink that stands more than
 150 um from its tree buffer gets a buffer beside it, because such nets run round the SRAMs and their slew at the

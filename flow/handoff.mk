@@ -93,7 +93,7 @@ handoff-ir-%: handoff-inputs-%
 
 # Timing by mode and corner
 handoff-timing-%: handoff-inputs-%
-	@HANDOFF_HEADER="$(call handoff_header,scripts/handoff_timing.tcl)" HANDOFF_BUILD=$(BUILD_DIR) \
+	@HANDOFF_HEADER="$(call handoff_header,scripts/handoff_timing.tcl)" \
 	  HANDOFF_JOBS=$(HANDOFF_JOBS) HANDOFF_CONSTRAINTS=$(PROJECT_DIR)/constraints \
 	  $(PROJECT_DIR)/scripts/handoff_timing.sh $* $(call handoff_design,$*) $(HANDOFF_SIGNOFF_DIR)/$* \
 	  $(HANDOFF_DIR)/$* $(if $(filter $(HANDOFF_PARTITION),$*),,$(HANDOFF_VIEWS))

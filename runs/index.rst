@@ -285,3 +285,12 @@ sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement
      - 0
      - 0
      - netlists of top and partition equal release 1.1's; ECO 196 of 138,594 instances touched (0.14%)
+   * - :doc:`027-release-1.2-reference-hashes`
+     - a6a6fb4
+     - placid_rip, reference hashes of the synthesized netlist and the placed DEF of release 1.2's release run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - netlist (path-free) and placed DEF the same in three builds

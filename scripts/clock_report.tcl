@@ -1,4 +1,4 @@
-# clk_core insertion delay and skew over both levels
+# clk_core insertion delay and skew over both levels, clock-pin slew of the top
 #
 # Run with: sta -no_init -no_splash -exit scripts/clock_report.tcl
 # CLOCK_TOP and CLOCK_PARTITION name placid_rip's and sort_network's netlists (.v) or databases (.odb),
@@ -10,6 +10,7 @@ set corners {slow typ fast}
 set clock clk_core
 set insertion_limit 3.5
 set skew_limit 0.6
+set slew_corner typ
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -28,6 +29,15 @@ set partition [setting CLOCK_PARTITION $root/build/sort_network/final.odb]
 set top_spef [setting CLOCK_TOP_SPEF ""]
 set partition_spef [setting CLOCK_PARTITION_SPEF ""]
 set work [setting CLOCK_REPORT_BUILD $root/build/own_checks/clock_report]
+
+# Register clock-pin slew limit at the typical corner, in ps
+set slew_limit 150
+if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && $::env(CLOCK_SLEW_LIMIT_PS) ne ""} {
+  set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
+}
+if {![string is double -strict $slew_limit] || $slew_limit <= 0} {
+  finish FAIL "CLOCK_SLEW_LIMIT_PS is '$slew_limit', not a slew in ps"
+}
 
 # SPEF of one corner in a folder
 proc spef_of {folder corner} {
@@ -83,6 +93,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
   # Measure each corner in a session of its own
   set results {}
+  set slews {}
   set tree ""
   set detail "no tree line"
   foreach corner $corners {
@@ -91,12 +102,28 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     set ::env(CLOCK_PARTITION) $partition
     catch {exec sta -no_init -no_splash -exit [info script] 2>@1} output
     puts $output
+    if {[regexp -line {^clock_report: FAIL, (.*)$} $output match reason]} {
+      finish FAIL "at the $corner corner, $reason"
+    }
     if {![regexp -line {^clock_report: corner (\S+) sinks (\d+) insertion (\S+) skew (\S+)$} $output \
         match name sinks insertion skew] || $name ne $corner} {
       finish FAIL "the $corner corner gave no figures"
     }
     regexp -line {^clock_report: tree (\S+), (.*)$} $output match tree detail
     dict set results $corner [list $sinks $insertion $skew]
+
+    # Collect the clock-pin slew of each group
+    set pattern {^clock_report: slew (\S+) (\S+) pins (\d+) rise (\S+) fall (\S+) limit (\S+) over (\d+) worst (\S+)$}
+    foreach {match name group pins rise fall limit over pin} [regexp -all -line -inline $pattern $output] {
+      if {$name eq $corner} {
+        dict set slews $corner $group [list $pins $rise $fall $limit $over $pin]
+      }
+    }
+    foreach group {registers SRAM partition} {
+      if {![dict exists $slews $corner $group]} {
+        finish FAIL "the $corner corner gave no clock-pin slew of the $group group"
+      }
+    }
   }
 
   # Judge the corners
@@ -112,6 +139,27 @@ if {![info exists ::env(CLOCK_CORNER)]} {
       lappend misses "skew [format %.3f $skew] ns at $corner"
     }
   }
+
+  # Judge register clock pins at typical, and every group against its Liberty limits
+  puts [format "clock_report: %-6s %-22s %5s %8s %8s %11s %5s  %s" corner group pins "rise ps" "fall ps" \
+    "Liberty ps" over "worst at"]
+  dict for {corner groups} $slews {
+    dict for {group figures} $groups {
+      lassign $figures pins rise fall limit over pin
+      puts [format "clock_report: %-6s %-22s %5d %8.1f %8.1f %11s %5d  %s" $corner $group $pins $rise $fall $limit $over \
+        $pin]
+      if {$over > 0 && [dict exists {registers register SRAM SRAM partition partition} $group]} {
+        set noun [dict get {registers register SRAM SRAM partition partition} $group]
+        lappend misses "$over of $pins $noun clock pins over their Liberty limit at $corner"
+      }
+    }
+  }
+  lassign [dict get $slews $slew_corner registers] pins rise fall
+  set register_slew [expr {max($rise, $fall)}]
+  if {$register_slew > $slew_limit} {
+    lappend misses "register clock-pin slew [format %.1f $register_slew] ps at $slew_corner"
+  }
+
   if {$tree eq "none"} {
     finish FAIL "no clock tree is built ($detail)"
   }
@@ -119,9 +167,12 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     lappend misses "a partial clock tree ($detail)"
   }
   if {[llength $misses]} {
-    finish FAIL "[join $misses {, }] (limits $insertion_limit ns and $skew_limit ns)"
+    finish FAIL "[join $misses {, }] (limits $insertion_limit ns insertion, $skew_limit ns skew,\
+      $slew_limit ps register clock-pin slew at $slew_corner)"
   }
-  finish PASS "insertion at most $insertion_limit ns and skew at most $skew_limit ns at every corner"
+  finish PASS "insertion at most $insertion_limit ns and skew at most $skew_limit ns at every corner,\
+    register clock-pin slew [format %.1f $register_slew] ps at $slew_corner (at most $slew_limit ps),\
+    every clock pin within its Liberty limit"
 }
 
 # One corner: views, netlists, parasitics and the functional constraints
@@ -133,10 +184,13 @@ set views [dict create \
   typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
 lassign [dict get $views $corner] cells pads memories
-read_liberty $library/$cells.lib
+set standard_cells $library/$cells.lib
+read_liberty $standard_cells
 read_liberty $library/$pads.lib
+set macro_views {}
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  read_liberty $sram/${macro}_$memories.lib
+  dict set macro_views $macro $sram/${macro}_$memories.lib
+  read_liberty [dict get $macro_views $macro]
 }
 read_verilog $::env(CLOCK_PARTITION)
 read_verilog $::env(CLOCK_TOP)
@@ -216,3 +270,168 @@ if {$untreed == [dict size $sinks]} {
 }
 puts [format "clock_report: corner %s sinks %d insertion %.4f skew %.4f" $corner [dict size $sinks] $insertion \
   [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+
+# Clock-pin slew: register and latch clock pins of the top on every clock, SRAM clock pins, and the partition's
+# clock pin. The partition is read as a netlist, so its pin is measured at the cells that clk_core drives inside it.
+set slew_pins {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_sort_network/* $name]} {
+    continue
+  }
+  set reference [get_property [get_cells -of_objects $pin] ref_name]
+  if {[dict exists $macro_views $reference]} {
+    lappend slew_pins $pin SRAM [dict get $macro_views $reference]
+    continue
+  }
+  lappend slew_pins $pin registers $standard_cells
+  set clocks [lmap found [get_property $pin clocks] {get_name $found}]
+  if {![llength $clocks]} {
+    set clocks unclocked
+  }
+  foreach domain $clocks {
+    lappend slew_pins $pin registers:$domain $standard_cells
+  }
+}
+set partition_pin [get_pins -quiet u_sort_network/clk_core]
+if {![llength $partition_pin]} {
+  finish FAIL "no clock pin u_sort_network/clk_core"
+}
+set connected [$partition_pin connected_pin_iterator]
+while {[$connected has_next]} {
+  set pin [$connected next]
+  if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input" &&
+      [string match u_sort_network/* [get_full_name $pin]]} {
+    lappend slew_pins $pin partition $standard_cells
+  }
+}
+$connected finish
+
+# Attributes and child groups directly inside the Liberty group that opens at a brace
+proc liberty_group {text open} {
+  set attributes ""
+  set children {}
+  set depth 0
+  set start [expr {$open + 1}]
+  set position $start
+  while {[regexp -start $position -indices {[{}]} $text brace]} {
+    set index [lindex $brace 0]
+    set position [expr {$index + 1}]
+    if {[string index $text $index] eq "\{"} {
+      if {$depth == 0} {
+        set chunk [string range $text $start [expr {$index - 1}]]
+        set cut [string last ";" $chunk]
+        append attributes [string range $chunk 0 $cut]
+        lappend children [string trim [string range $chunk [expr {$cut + 1}] end]] $index
+      }
+      incr depth
+    } elseif {$depth == 0} {
+      append attributes [string range $text $start [expr {$index - 1}]]
+      return [list $attributes $children]
+    } else {
+      incr depth -1
+      if {$depth == 0} {
+        set start $position
+      }
+    }
+  }
+  finish FAIL "unbalanced braces in a Liberty file"
+}
+
+# Liberty limit of a pin in ps and where it was read: the pin's max_transition, else the library default
+proc liberty_limit {file cell pin} {
+  if {![info exists ::liberty_text($file)]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all {/\*.*?\*/} $text {} ::liberty_text($file)
+  }
+  set text $::liberty_text($file)
+  set unit 1000.0
+  if {[regexp {\mtime_unit\s*:\s*"?(\d+)(ns|ps)"?} $text match scale base]} {
+    set unit [expr {$scale * ($base eq "ps" ? 1.0 : 1000.0)}]
+  }
+  if {![regexp -indices "\\mcell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text found]} {
+    finish FAIL "no cell $cell in [file tail $file]"
+  }
+  lassign [liberty_group $text [string first "\{" $text [lindex $found 1]]] attributes children
+  set pin_attributes ""
+  foreach {header open} $children {
+    if {[regexp "\\mpin\\s*\\(\\s*\"?$pin\"?\\s*\\)$" $header]} {
+      set pin_attributes [lindex [liberty_group $text $open] 0]
+    }
+  }
+  if {$pin_attributes eq ""} {
+    finish FAIL "no pin $pin of $cell in [file tail $file]"
+  }
+  set number {"?([-+0-9.eE]+)"?}
+  if {[regexp "\\mmax_transition\\s*:\\s*$number" $pin_attributes match value]} {
+    return [list [expr {$value * $unit}] "max_transition of $cell/$pin in [file tail $file]"]
+  }
+  if {[regexp "\\mdefault_max_transition\\s*:\\s*$number" $text match value]} {
+    return [list [expr {$value * $unit}] "default_max_transition of [file tail $file]"]
+  }
+  return [list none "no limit for $cell/$pin in [file tail $file]"]
+}
+
+# Worst rise and fall slew of each group, and the pins over their Liberty limit
+set limits {}
+set slew_groups {}
+foreach {pin group file} $slew_pins {
+  set name [get_full_name $pin]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set key $cell/[get_property $pin lib_pin_name]
+  if {![dict exists $limits $key]} {
+    dict set limits $key [liberty_limit $file $cell [get_property $pin lib_pin_name]]
+    lassign [dict get $limits $key] limit source
+    set shown [expr {$limit eq "none" ? "none" : [format "%.1f ps" $limit]}]
+    puts "clock_report: $corner limit $key $shown, $source"
+  }
+  set limit [lindex [dict get $limits $key] 0]
+  set slew {}
+  foreach edge {rise fall} {
+    set value [get_property $pin slew_max_$edge]
+    if {![string is double -strict $value] || [string match -nocase *inf* $value] || $value <= 0} {
+      finish FAIL "no $edge slew at $name"
+    }
+    lappend slew [expr {$value * 1000.0}]
+  }
+  lassign $slew rise fall
+  set worst [expr {max($rise, $fall)}]
+  if {![dict exists $slew_groups $group]} {
+    dict set slew_groups $group [dict create pins 0 rise 0.0 fall 0.0 worst -1.0 at "" limit none over 0]
+  }
+  set figures [dict get $slew_groups $group]
+  dict incr figures pins
+  dict set figures rise [expr {max([dict get $figures rise], $rise)}]
+  dict set figures fall [expr {max([dict get $figures fall], $fall)}]
+  if {$worst > [dict get $figures worst]} {
+    dict set figures worst $worst
+    dict set figures at $name
+  }
+  if {$limit ne "none"} {
+    if {[dict get $figures limit] eq "none" || $limit < [dict get $figures limit]} {
+      dict set figures limit $limit
+    }
+    if {$worst > $limit} {
+      dict incr figures over
+      if {[dict get $figures over] <= 5} {
+        puts [format "clock_report: %s %s over %.1f ps at %s, %.1f ps" $corner $group $limit $name $worst]
+      }
+    }
+  }
+  dict set slew_groups $group $figures
+}
+foreach group {registers SRAM partition} {
+  if {![dict exists $slew_groups $group]} {
+    finish FAIL "no clock pin in the $group group"
+  }
+}
+foreach group [concat registers [lsort [lsearch -all -inline [dict keys $slew_groups] registers:*]] SRAM partition] {
+  set figures [dict get $slew_groups $group]
+  dict with figures {
+    set shown [expr {$limit eq "none" ? "none" : [format %.1f $limit]}]
+    puts [format "clock_report: slew %s %s pins %d rise %.1f fall %.1f limit %s over %d worst %s" $corner $group $pins \
+      $rise $fall $shown $over $at]
+  }
+}

@@ -54,7 +54,7 @@ run_one() {
   HANDOFF_LEVEL=$level HANDOFF_DESIGN=$design HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
     HANDOFF_NETLIST=$signoff/layout/final.v HANDOFF_SPEF=${spef[$corner]} \
     HANDOFF_SDC=$constraints/${design}_$mode.sdc \
-    HANDOFF_PARTITION_LIB=${views:+$views/sort_network_$corner.lib} HANDOFF_BUILD=${HANDOFF_BUILD:-$root/build} \
+    HANDOFF_PARTITION_LIB=${views:+$views/sort_network_$corner.lib} \
     HANDOFF_REPORT=$out/timing_${mode}_$corner.rpt \
     timeout 1800 sta -no_init -no_splash -exit "$root/scripts/handoff_timing.tcl" > "$log" 2>&1
   local status=$?

@@ -6,16 +6,6 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set report_file $::env(HANDOFF_REPORT)
 
-# Paths from the build folder
-proc build_name {path} {
-  set build [file normalize $::env(HANDOFF_BUILD)]
-  set path [file normalize $path]
-  if {[string first $build/ $path] == 0} {
-    return build/[string range $path [string length $build/] end]
-  }
-  return [file tail $path]
-}
-
 proc capture {args} {
   sta::redirect_string_begin
   set status [catch {uplevel 1 $args} message]
@@ -94,8 +84,11 @@ set report [open $report_file w]
 puts $report "# $::env(HANDOFF_HEADER)"
 puts $report "Timing of $level in mode $mode at the $corner corner ([string map {sg13g2_stdcell_ {}} $cells])"
 puts $report ""
-puts $report "Netlist:      [build_name $::env(HANDOFF_NETLIST)]"
-puts $report "Parasitics:   [build_name $::env(HANDOFF_SPEF)]"
+
+# Name the inputs by file alone, so that the header does not depend on where the build folder is or on whether
+# build/ is a link
+puts $report "Netlist:      [file tail $::env(HANDOFF_NETLIST)]"
+puts $report "Parasitics:   [file tail $::env(HANDOFF_SPEF)]"
 puts $report "Constraints:  [file tail $::env(HANDOFF_SDC)]"
 puts $report "Views:        [join [lmap file $liberty {file tail $file}] {, }]"
 puts $report "Annotation:   [llength $unannotated] drivers with timed loads and $partial in part lack parasitics,\

@@ -110,3 +110,7 @@ max = 0
 figure = "sos_extra_clocks_across_runs"
 value = "bench_max_sos_extra_clocks - bench_min_sos_extra_clocks"
 max = 0
+
+[[goal]]
+figure = "power_mw"            # workload power at typical, with the partition's: release 1.2 drew 42.71 mW
+max = 36.0

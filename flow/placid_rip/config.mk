@@ -139,8 +139,10 @@ export CLOCK_ROOT = u_pad_clk_core/p2c
 export CLOCK_PARTITION_PIN = clk_core
 export CLOCK_TEST_MUXES = *u_vec_clk_mux* *u_pix_clk_mux* *u_spi_clk_mux*
 export CLOCK_TRUNK_BUF = sg13g2_buf_16
-export CLOCK_TAP_BUF = sg13g2_buf_8
-export CLOCK_DELAY_BUF = sg13g2_buf_8
+export CLOCK_TAP_BUF = sg13g2_buf_4
+export CLOCK_DELAY_BUF = sg13g2_buf_2
+export CLOCK_SPLIT_BUF = sg13g2_buf_4
+export CLOCK_REACH_BUF = sg13g2_buf_2
 export CLOCK_TRUNK_STEP = 500
 export CLOCK_SPINE_TAPS = 8
 export CLOCK_NDR_LAYERS = Metal3 Metal4 Metal5
@@ -152,6 +154,20 @@ export CLOCK_TEST_OUTPUT_PIN = X
 export CLOCK_FORWARD_PINS = u_pad_pix_clk_out/c2p
 # Sinks farther than this from their tree buffer get a buffer beside them
 export CLOCK_SINK_REACH = 150
+
+# Leaf trees for power: the smallest buffers that keep the slew, sized to their load once built and again
+# on the global routes, and no dummy loads. Slew limits are at the slow corner, where 0.15 ns came out at
+# about 0.1 ns at the typical one. The partition keeps its own tree settings.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_4
+export CTS_TREE_BUF = sg13g2_buf_4
+export CTS_SINK_BUF = sg13g2_buf_2
+export CTS_DUMMY_LOADS = 0
+export CLOCK_SIZE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CLOCK_SIZE_SLEW = 0.15
+export CLOCK_SIZE_SLEW_UPPER = 0.11
+# The workload writes the register file only before it starts, so its clock gates stay closed
+export CLOCK_POWER_CLOSED_GATES = *u_registers/g_entry*
 
 # Pixel outputs: hold against the forwarded pixel clock, set at the fast corner
 export OUTPUT_CORNER = fast

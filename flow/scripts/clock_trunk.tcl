@@ -425,7 +425,7 @@ proc finish_clock_trunk {} {
         lappend pins {*}[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       }
       lassign [pin_point [lindex $group 0]] x y
-      insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -net [$net getName] -load_pins $pins \
+      insert_buffer -buffer_cell $::env(CLOCK_SPLIT_BUF) -net [$net getName] -load_pins $pins \
         -location [list [dbu_to_um $x] [dbu_to_um $y]] -buffer_name clock_split_$splits \
         -net_name clock_split_$splits
       incr splits
@@ -687,3 +687,4 @@ proc balance_clock_trunk {} {
       [list test_clock_middle $iterm $functional_pin $domain_middle] $target $tolerance
   }
 }
+

@@ -10,6 +10,17 @@ set cts_args [list -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) -apply_ndr none]
 
+# Buffers of the tree's levels and leaves, where a level names them, and no dummy loads where it declines them
+if {[info exists ::env(CTS_TREE_BUF)]} {
+  lappend cts_args -tree_buf $::env(CTS_TREE_BUF)
+}
+if {[info exists ::env(CTS_SINK_BUF)]} {
+  lappend cts_args -sink_clustering_buffer $::env(CTS_SINK_BUF)
+}
+if {[info exists ::env(CTS_DUMMY_LOADS)] && !$::env(CTS_DUMMY_LOADS)} {
+  lappend cts_args -dont_use_dummy_load
+}
+
 # The top builds its own trunk and spines, and the tool builds the leaves under their taps
 if {$design eq "placid_rip"} {
   source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
@@ -65,7 +76,7 @@ if {[info exists ::env(CLOCK_ROOT_SINKS)]} {
 # typical corner, against a limit of 150 ps.
 if {[info exists ::env(CLOCK_SINK_REACH)]} {
   set reach [um_to_dbu $::env(CLOCK_SINK_REACH)]
-  set reach_buffer [lindex $::env(CTS_BUF_LIST) 0]
+  set reach_buffer $::env(CLOCK_REACH_BUF)
   set added 0
   foreach net [$block getNets] {
     set driver [output_pin $net]
@@ -123,6 +134,13 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+
+# Size the tree's buffers to their loads, once the clocks propagate, since an ideal clock has no slew to judge
+if {[info exists ::env(CLOCK_SIZE_CELLS)]} {
+  size_clock_tree 1 {estimate_parasitics -placement}
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Balance the top's taps, spines, partition, SRAMs and test clock inputs
 if {$design eq "placid_rip"} {

@@ -71,4 +71,6 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   file rename -force $::env(LEVEL_DIR)/groute_timing.rpt $::env(LEVEL_DIR)/global_route_repair_timing.rpt
 }
 
+# Keep the routes for the clock sizing and report, which read them in sessions of their own
+write_global_route_segments $::env(LEVEL_DIR)/[file rootname [file tail $stage_output]].segments
 write_db $stage_output

@@ -206,3 +206,111 @@ proc place_in_fill {inst point} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# Buffers of every clock's tree, traced from the clocks' ports through pads, buffers, clock gates and the
+# functional input of test clock muxes
+proc clock_tree_buffers {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+  }
+  set buffers {}
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_IOPadIn* $master]} {
+        lappend pending [[$inst findITerm p2c] getNet]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $inst
+          lappend pending $output
+        }
+      } elseif {$master eq $::env(CLOCK_GATE_CELL) && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_mux2* $master] && $pin eq $::env(CLOCK_TEST_FUNCTIONAL_PIN)} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+# Worst slew at the loads of a buffer, at the corner that the flow times setup at
+proc load_slew {inst} {
+  set slew 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $slew
+}
+
+# Whether a buffer drives a register, latch, gate or macro clock pin
+proc drives_sinks {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Size the tree buffers of CLOCK_SIZE_CELLS to their load: step up each buffer whose loads see more than the
+# slew limit, with a tighter limit for levels above the leaves, since each of their stages adds to the
+# insertion delay of every sink below. After the tree every buffer starts at the smallest size; later stages
+# only step up, on the parasitics that they estimate with the given command.
+proc size_clock_tree {from_smallest parasitics} {
+  set sizes $::env(CLOCK_SIZE_CELLS)
+  set buffers {}
+  set limits {}
+  foreach inst [clock_tree_buffers] {
+    if {[[$inst getMaster] getName] in $sizes} {
+      lappend buffers $inst
+      lappend limits [expr {[drives_sinks $inst] ? $::env(CLOCK_SIZE_SLEW) : $::env(CLOCK_SIZE_SLEW_UPPER)}]
+      if {$from_smallest} {
+        replace_cell [$inst getName] [lindex $sizes 0]
+      }
+    }
+  }
+  for {set pass 0} {$pass < [llength $sizes]} {incr pass} {
+    {*}$parasitics
+    set raised 0
+    foreach inst $buffers limit $limits {
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < [llength $sizes] - 1 && [load_slew $inst] > $limit} {
+        replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+        incr raised
+      }
+    }
+    puts "clock tree sizing pass $pass: $raised of [llength $buffers] buffers raised one size"
+    if {$raised == 0} {
+      break
+    }
+  }
+  set counts [dict create]
+  foreach inst $buffers limit $limits {
+    dict incr counts "[expr {$limit == $::env(CLOCK_SIZE_SLEW) ? "leaf" : "upper"}] [[$inst getMaster] getName]"
+  }
+  puts "clock tree sizes: [join [lmap {key count} [lsort -stride 2 $counts] {list $key $count}] {, }]"
+}
