@@ -169,6 +169,9 @@ export CLOCK_SIZE_SLEW_UPPER = 0.11
 # The workload writes the register file only before it starts, so its clock gates stay closed
 export CLOCK_POWER_CLOSED_GATES = *u_registers/g_entry*
 
+# The shift mode's repair of the scan enable takes the global route's slew and capacitance margins
+export SHIFT_REPAIR_MARGINS = 1
+
 # Pixel outputs: hold against the forwarded pixel clock, set at the fast corner
 export OUTPUT_CORNER = fast
 export OUTPUT_HOLD_PORTS = pix_data* pix_line_valid

@@ -5,8 +5,14 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/util.tcl
 estimate_parasitics -placement
 
-# Buffer the scan enable, which the functional mode holds constant, so that repair there left it alone
-repair_design -verbose
+# Buffer the scan enable, which the functional mode holds constant, so that repair there left it alone.
+# A level may ask for the global route's margins here, since a scan enable buffer that the placement
+# estimate put just under its limit came out 11% over it on signoff's parasitics.
+set margins {}
+if {[info exists ::env(SHIFT_REPAIR_MARGINS)] && $::env(SHIFT_REPAIR_MARGINS)} {
+  set margins [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+}
+repair_design -verbose {*}$margins
 
 # Repair hold in shift mode, where every domain runs on the core clock through its test clock mux.
 # The run after global routing repairs what the functional setup repair there took back.
