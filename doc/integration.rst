@@ -74,6 +74,54 @@ corner. The pad Liberty views are ``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_i
 Static IR drop on the signed-off top is 0.401% (4.8 mV) on VDD and 0.428% (5.1 mV) on VSS, against 2.0%, and
 0.034% inside the partition on each rail, against 1.0% (runs/024).
 
+Power
+~~~~~
+
+The chip draws 33.09 mW at the typical corner on the workload of the top-level testbench (all four beams at 256
+crossings a line over several facets), with the partition's own 1.47 mW (signoff power, runs/029). The table
+divides it by class. It groups signoff's instance power table with ``scripts/power_classes.py``, which traces each
+clock's tree from its pad (``make power-classes``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - class
+     - instances
+     - mW
+   * - ``clk_core`` tree buffers that the workload clocks
+     - 799
+     - 6.16
+   * - ``clk_core`` tree buffers below the register file's clock gates
+     - 192
+     - 0.00
+   * - ``pix_clk``, ``vec_strobe`` and ``spi_sclk`` tree buffers
+     - 104, 42, 11
+     - 0.91, 0.13, 0.00
+   * - flip-flops and latches
+     - 3,458
+     - 9.93
+   * - pads, with bond pads, corners and pad fillers
+     - 267
+     - 7.63
+   * - SRAMs
+     - 10
+     - 5.28
+   * - other logic, hold and wire buffers, clock gates, fill cells
+     - 136,598
+     - 1.58
+   * - ``sort_network``, its own run
+     - 30,489
+     - 1.47
+   * - total
+     - 
+     - 33.09
+
+The tree buffers below the register file's 64 clock gates draw nothing on the workload, because the register file
+is written only before the facets start. A write during exposure clocks one gate's subtree for one cycle.
+The pads' share is the output pads driving the board's 5 pF at the pixel and status rates, and it follows the
+board load.
+
 Pad order
 ~~~~~~~~~
 
@@ -539,8 +587,12 @@ SPEF, and the run record copies it. When you build the same commit again, the SH
 repeats, and so does the date-free SHA-256 of every GDS and SPEF, while their plain SHA-256 changes with the write
 date that both formats carry. The date-free hash of a GDS is taken with the date fields of its BGNLIB and BGNSTR
 records set to zero, and that of a SPEF without its ``*DATE`` line. runs/024 holds the manifest of release 1.1 and
-runs/026 that of release 1.2. A release run compares the netlists of ``placid_rip`` and ``sort_network`` with the
-manifest of release 1.1 (``make release-compare``) and fails on any difference.
+runs/026 that of release 1.2, and runs/029 that of release 1.3. A release run compares the netlist and DEF of
+``sort_network`` with the manifest of release 1.2, and the top's synthesized netlist and a DEF written from its
+placed database with the hashes that runs/027 took from a clean release 1.2 build (``make release-compare``), and
+fails on any difference. The top's final netlist is left out, since release 1.3 rebuilt its clock trees. Yosys
+writes the checkout's folder into the synthesized netlist's ``src`` attributes, so that netlist is compared with
+the folder in front of ``rtl/`` removed.
 
 Known limits
 ------------
@@ -552,8 +604,8 @@ Known limits
 * ``test_mode`` and ``scan_en`` must be tied low. A high ``test_mode`` switches the pixel, vector and SPI clocks
   to ``clk_core``, passes ``rst_n`` around the reset synchronizers and holds ``laser_en`` low. A high ``scan_en``
   makes the registers shift.
-* Power (42.71 mW on the workload) and clock slew (116 ps against 150 ps) are figures of the typical corner only
-  (runs/024).
+* Power (33.09 mW on the workload) and clock slew (113 ps against 150 ps) are figures of the typical corner
+  only (runs/029).
 * The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/024).
 * ``placid_rip_eco`` was built on the signed-off top from 118 spare gates and flip-flops, and it adds no cell, so
   the change is metal-only. Its eight flip-flops are on scan chain 4, and the stitching took no further spare

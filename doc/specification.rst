@@ -419,7 +419,7 @@ at its loads is at most 0.15 ns at the slow corner, or 0.11 ns for a buffer that
 since each stage above the leaves adds to the insertion delay of every sink below it. The sizing runs once on the
 placement estimate after the tree and again on the global routes, where wires detour round the SRAMs. Delay
 buffers that balance the taps, spines, partition and test clock inputs are ``sg13g2_buf_2``. The table gives the
-buffers of the trees by level and their power on the workload.
+buffers of all clock trees by level and their power on the workload (signoff power of the record build, runs/028).
 
 .. list-table::
    :header-rows: 1
@@ -429,25 +429,30 @@ buffers of the trees by level and their power on the workload.
      - buffers
      - cells
      - power (mW)
-   * - trunk, feeders and spines
-     - TREE_TRUNK
+   * - trunk, feeders of the spines, partition and test clocks, spines
+     - 34
      - ``buf_16``
-     - TREE_TRUNK_MW
+     - 1.05
    * - taps, tree levels, splits and reach buffers
-     - TREE_UPPER
-     - ``buf_2`` to ``buf_8``
-     - TREE_UPPER_MW
+     - 233
+     - 132 ``buf_2``, 51 ``buf_4``, 50 ``buf_8``
+     - 2.07
    * - leaf buffers
-     - TREE_LEAF
-     - ``buf_2`` to ``buf_8``
-     - TREE_LEAF_MW
+     - 604
+     - 566 ``buf_2``, 27 ``buf_4``, 9 ``buf_8``, and the ``spi_sclk`` pad's wire buffer and the strobe inverter
+     - 3.83
    * - delay buffers
-     - TREE_DELAY
+     - 85
      - ``buf_2``
-     - TREE_DELAY_MW
+     - 0.25
+   * - below the register file's 64 clock gates
+     - 192
+     - 68 ``buf_2``, 124 ``buf_4``
+     - 0.00
 
-All clock trees together draw TREE_TOTAL mW on the workload at the typical corner (RUN_RECORD), against 16.70 mW
-in release 1.2, whose leaf and level buffers were all ``sg13g2_buf_8`` and ``sg13g2_buf_16``.
+All clock trees together draw 7.19 mW on the workload at the typical corner (signoff power, runs/028), against
+16.70 mW in release 1.2, whose leaf and level buffers were all ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with 220
+dummy loads. The budget is 9.0 mW.
 
 The partition's clock pin is 1.44 um deep and 0.84 um high on Metal3, so that the trunk's double-width wire
 (0.4 um) lands inside it and not on the obstruction that covers the partition. A sink that stands more than

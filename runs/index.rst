@@ -294,3 +294,13 @@ sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement
      - \-
      - \-
      - netlist (path-free) and placed DEF the same in three builds
+   * - :doc:`028-clock-tree-power`
+     - 4b0c24b
+     - placid_rip, clock trees rebuilt for power, steps judged at the tree and global route; record build of the top
+       and the late change
+     - +0.286 top, +0.287 ECO
+     - 0
+     - +0.076 top, +0.079 ECO
+     - 0
+     - 0
+     - power 33.09 mW top, 32.97 mW ECO (42.71, 42.59 in release 1.2); clock trees 7.19 mW (16.70)

@@ -8,19 +8,19 @@ driver, aligned to the start-of-scan pulse of every facet. The chip is built in 
 
 ![Routed top level](doc/images/routed_top.png)
 
-The signed-off top (`placid_rip`, release 1.1): ten SRAMs in blue-grey, `sort_network` in green, standard and
+The signed-off top (`placid_rip`, release 1.3): ten SRAMs in blue-grey, `sort_network` in green, standard and
 fill cells in light blue, the spare cells for late changes in orange beside the line buffers' write-word
 registers, with the spare antenna diodes as orange specks beside the register file and the merge, pads around.
-It is drawn from the final database of the record build of runs/024, which the release runs of releases 1.1 and
-1.2 rebuilt unchanged.
-doc/images/top_clock_tree.png shows the clock trees of an earlier run.
+It is drawn from the final database of the record build of runs/028. doc/images/top_clock_tree.png shows the
+clock trees of the same database: the trunk down the west channel, the spines along the channels and the leaf trees
+below their taps.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a6a6fb4. From a clean checkout of it, with an empty build folder and 8 threads,
+Release 1.3 is commit @RCOMMIT@. From a clean checkout of it, with an empty build folder and 8 threads,
 `make -j3 signoff SIGNOFF_FLAGS=--release` rebuilt `sort_network`, `placid_rip` and the late change
 `placid_rip_eco` to GDS, ran `signoff run --release` on all three, the own checks on both chip databases and the
-comparison with release 1.1, and `make handoff` wrote the hand-off files (runs/026, 1 h 25 min of wall time).
+comparison with release 1.2, and `make handoff` wrote the hand-off files (runs/029, @RTIME@ of wall time).
 signoff/pending is empty, and the design is signed off in full. Two databases are delivered with the same pads,
 outline, SRAMs and partition:
 
@@ -28,18 +28,17 @@ outline, SRAMs and partition:
 - `placid_rip_eco`, the same layout with the per-beam image inversion for negative resist (register POLARITY),
   added as a metal-only ECO from spare cells.
 
-What changed from release 1.1 (whose figures stay in runs/024): the late change's eight flip-flops are now on
-scan chain 4 of `placid_rip_eco`, stitched by `make eco` between line-reader registers whose links keep at least
-0.15 ns of shift hold at the fast corner, with no added cell (runs/025). The hand-off gains a chain file for each
-database, which an own check loads and unloads in simulation, and a manifest whose DEF and date-free GDS and SPEF
-hashes repeat across builds. `placid_rip` and `sort_network` have the netlists of release 1.1, which the release
-run checks by SHA-256.
+What changed from release 1.2 (whose figures stay in runs/026): the top's clock trees are rebuilt for power.
+Their leaf and level buffers start at `sg13g2_buf_2` and are sized up only where the slew at their loads needs it,
+the dummy loads are gone, and the trunk and spines keep `sg13g2_buf_16` and their routing rule. The trees' power
+on the workload fell from 16.70 to 7.19 mW and the chip's from 42.71 to 33.09 mW (runs/028). Synthesis,
+placement, the scan chains and the partition are those of release 1.2, which the release run checks by hash
+(runs/027).
 
 ## Targets
 
-Every figure comes from runs/026 (release 1.2, commit a6a6fb4) unless the row names another run. The three
-databases of the release run are the same as those of the record build it follows (the same SHA-256 of every DEF
-and netlist), and `placid_rip` and `sort_network` are those of release 1.1 (runs/024).
+Every figure comes from runs/029 (release 1.3, commit @RCOMMIT@) unless the row names another run. The databases
+of the release run are the same as those of the record build it follows (runs/028).
 
 | target | limit | `placid_rip` | `placid_rip_eco` | pass or miss, check |
 |---|---|---|---|---|
@@ -99,20 +98,25 @@ and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, KLayo
 | `make handoff HANDOFF_RUN="runs/NNN, commit X"` | GDS, DEF, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin list, scan chain file, timing and IR reports of both chip databases and the partition, and a manifest with hashes that repeat across builds, after `make signoff`; the reports and chain files go to handoff/ |
 | `make own-checks` | scan flush and chain file check of both levels, four-state run, clock report and flat timing on the final databases, and utilization of both levels at placement |
 | `make scan-chains-LEVEL` | the scan chain file of a level's final database, traced from it and checked against the chain report |
-| `make release-compare` | the netlists of `placid_rip` and `sort_network` against release 1.1's manifest (runs/024); part of `make signoff SIGNOFF_FLAGS=--release` |
+| `make release-compare` | `sort_network`'s netlist and DEF against release 1.2's manifest (runs/026), the top's synthesized netlist and placed DEF against release 1.2's reference hashes (runs/027); part of `make signoff SIGNOFF_FLAGS=--release` |
+| `make power-classes` | the workload power of both chip databases by class, from signoff's instance power tables, after `make signoff` |
 | `make sram-hold` | worst hold of each SRAM pin group in both modes at every corner (`SRAM_HOLD_SPEF` may name sign-off's parasitics folder) |
 | `make picture` | redraws the layout picture (`PICTURE_DB`, `PICTURE_PNG`) |
 
 Build results go to build/, which is not part of the repository. `make -j3 signoff` and `make handoff` from a clean
-checkout took 1 h 25 min at 8 threads (runs/026).
+checkout took @RTIME@ at 8 threads (runs/029). The flow's clock report reads signoff's activity file of an earlier
+build for the trees' power when `CLOCK_POWER_ACTIVITY` names it, and otherwise leaves the register file's closed
+gates out.
 
 ## Status
 
 Closed:
 
 - Both chip databases and the partition pass `signoff run --release` from a clean checkout with signoff/pending
-  empty (runs/026), and the own checks pass on both chip databases. The RTL is frozen at commit 934b65a.
-  `placid_rip` and `sort_network` have release 1.1's netlists (runs/024), which the release run checks.
+  empty (runs/029), and the own checks pass on both chip databases. The RTL is frozen at commit 934b65a.
+  `sort_network` has release 1.2's netlist and DEF, and the top release 1.2's synthesized netlist and placement,
+  which the release run checks (runs/027).
+- Workload power is 33.09 mW against a goal of 36.0 mW, with all clock trees at 7.19 mW (runs/028, runs/029).
 - Both levels start at 53.0 +/- 0.2% at placement, which the utilization script and the floorplan check judge
   (runs/020). The die-area goal now spans both levels at 53%.
 - Every SRAM input has at least +0.096 ns of hold at the fast corner on sign-off's parasitics (runs/021).
