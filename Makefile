@@ -184,7 +184,9 @@ signoff-steps: $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signo
 signoff-sort_network: views-sort_network gds-sort_network
 	@$(call signoff_level,sort_network)
 
-signoff-placid_rip: views gds-placid_rip
+# The top's and the late change's runs read the partition's own signoff run (its LVS and its power), so they
+# start once it has ended
+signoff-placid_rip: views gds-placid_rip signoff-sort_network
 	@$(call signoff_level,placid_rip)
 
 # The late change starts once the top's final database and the partition's layout stand, while the top's own
@@ -192,7 +194,7 @@ signoff-placid_rip: views gds-placid_rip
 signoff-eco-layout: final-placid_rip gds-sort_network
 	@$(MAKE) --no-print-directory eco-layout
 
-signoff-placid_rip_eco: views signoff-eco-layout
+signoff-placid_rip_eco: views signoff-eco-layout signoff-sort_network
 	@$(call signoff_level,placid_rip_eco,$(ECO_SIGNOFF_VARS))
 
 signoff-route-trial: route-trial-database

@@ -390,8 +390,8 @@ From signoff's reports of the record build's top (``placid_rip``):
 Not checked
 -----------
 
-The own checks of the record build (scan flush, chain file check, four-state run, clock report, flat timing,
-utilization, touch count) ran after its signoff records, and runs/029 gives their results with the release run's.
+The own checks (scan flush, chain file check, four-state run, clock report, flat timing, utilization, touch
+count) were not run on the record build. The release run ran them on databases with the same SHA-256 (runs/029).
 The step experiments were not routed beyond global route, except step G, whose final database gave the same flow
 figures as the record build up to the shift mode's repair. The SRAM clock pins' slew is judged only against the
 SRAMs' Liberty limit (476 ps at typical), not against 150 ps.
