@@ -304,3 +304,13 @@ sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement
      - 0
      - 0
      - power 33.09 mW top, 32.97 mW ECO (42.71, 42.59 in release 1.2); clock trees 7.19 mW (16.70)
+   * - :doc:`029-release-1.3`
+     - 8ba6468
+     - all three levels, make signoff with signoff --release, own checks, hand-off (release 1.3)
+     - +0.286 top, +0.287 ECO
+     - 0
+     - +0.076 top, +0.079 ECO
+     - 0
+     - 0
+     - power 33.09 mW top, 32.97 mW ECO; partition's netlist and DEF and the top's synthesis and placement equal
+       release 1.2's; ECO 195 of 141,482 instances touched (0.14%)

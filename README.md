@@ -17,11 +17,11 @@ below their taps.
 
 ## Release 1.3
 
-Release 1.3 is commit @RCOMMIT@. From a clean checkout of it, with an empty build folder and 8 threads,
-`make -j3 signoff SIGNOFF_FLAGS=--release` rebuilt `sort_network`, `placid_rip` and the late change
-`placid_rip_eco` to GDS, ran `signoff run --release` on all three, the own checks on both chip databases and the
-comparison with release 1.2, and `make handoff` wrote the hand-off files (runs/029, @RTIME@ of wall time).
-signoff/pending is empty, and the design is signed off in full. Two databases are delivered with the same pads,
+Release 1.3 is commit 8ba6468. A clean checkout with an empty build folder and 8 threads built the flow stages of
+`sort_network`, `placid_rip` and the late change `placid_rip_eco` to GDS, and on the release commit
+`make -j3 signoff SIGNOFF_FLAGS=--release` ran `signoff run --release` on all three, the own checks on both chip
+databases and the comparison with release 1.2, and `make handoff` wrote the hand-off files (runs/029, 1 h 49 min
+of wall time in all). signoff/pending is empty, and the design is signed off in full. Two databases are delivered with the same pads,
 outline, SRAMs and partition:
 
 - `placid_rip`, the signed-off chip;
@@ -37,36 +37,38 @@ placement, the scan chains and the partition are those of release 1.2, which the
 
 ## Targets
 
-Every figure comes from runs/029 (release 1.3, commit @RCOMMIT@) unless the row names another run. The databases
+Every figure comes from runs/029 (release 1.3, commit 8ba6468) unless the row names another run. The databases
 of the release run are the same as those of the record build it follows (runs/028).
 
 | target | limit | `placid_rip` | `placid_rip_eco` | pass or miss, check |
 |---|---|---|---|---|
+| power on the workload (typical, with the partition's) | 36.0 mW | 33.09 mW (42.71 in release 1.2) | 32.97 mW (42.59) | pass, signoff power and goals |
+| all clock trees on the workload | 9.0 mW (plan's budget) | 7.19 mW (16.70) | 7.19 mW | pass, power by class (runs/028) |
 | worst facet, core cycles | 8,192 | 5,715 | 5,718 (beams 0 and 2 inverted) | pass, signoff bench |
 | SOS to first pixel beyond the delay | 7 pixel clocks, same on every facet | 4, spread 0 | 4, spread 0 | pass, signoff bench |
 | standard cells, both levels | about 30,000 | 29,756 at synthesis (runs/009) | 119 spare instances for the change, no new cell | pass |
 | starting utilization, top | 53% | 52.99% at placement, die 2,648 um (7.012 mm2, goal 6.99 to 7.035) | outline unchanged | pass, utilization script, floorplan check, signoff goals |
 | starting utilization, partition | 53% | 52.94% at placement (612.96 x 619.92 um) | unchanged | pass, utilization script, floorplan check |
-| setup, routed (signoff, slow, OCV, 0.3 ns) | 0 ns | +0.381 ns top, +1.397 ns partition | +0.382 ns | pass, signoff slack |
-| hold, routed (signoff, every corner) | 0 ns | +0.070 ns top, +0.087 ns partition | +0.070 ns | pass, signoff slack |
-| hold at the SRAM inputs, fast corner (signoff's parasitics) | +0.020 ns | data +0.096, address +0.211, enables +0.161 ns (runs/024) | the top's SRAM nets are unchanged | pass, SRAM hold report (runs/021) |
-| flat timing of both levels, 2 modes, 3 corners | 0 ns | setup +0.381 ns, hold +0.0705 ns | setup +0.382 ns, hold +0.0699 ns | pass, own flat timing |
-| clock insertion, skew of `clk_core` over both levels | 3.5 ns, 0.6 ns | 2.964, 0.322 ns slow (runs/024) | 2.964, 0.319 ns slow (runs/024) | pass, own clock report |
-| clock slew at typical | 150 ps | 116 ps | 116 ps | pass, signoff clocks |
-| static IR drop | 2.0% top, 1.0% partition | 0.43% top, 0.034% partition | 0.43% | pass, signoff ir |
-| power on the workload (typical) | none | 42.71 mW | 42.59 mW | signoff power |
+| setup, routed (signoff, slow, OCV, 0.3 ns) | 0 ns | +0.286 ns top, +1.397 ns partition | +0.287 ns | pass, signoff slack |
+| hold, routed (signoff, every corner) | 0 ns | +0.076 ns top, +0.087 ns partition | +0.079 ns | pass, signoff slack |
+| hold at the SRAM inputs, fast corner (signoff's parasitics) | +0.020 ns | data +0.134, address +0.219, enables +0.224 ns (runs/028) | the top's SRAM nets | pass, SRAM hold report |
+| flat timing of both levels, 2 modes, 3 corners | 0 ns | setup +0.286 ns, hold +0.0755 ns | setup +0.287 ns, hold +0.0790 ns | pass, own flat timing |
+| clock insertion, skew of `clk_core` over both levels | 3.5 ns, 0.6 ns | 3.228, 0.460 ns slow | 3.227, 0.462 ns slow | pass, own clock report |
+| clock slew at typical, register pins | 150 ps | 113 ps | 113 ps | pass, signoff clocks, own clock report |
+| clock slew, SRAM and partition clock pins | Liberty's limits | 151 ps (476 ps) and 38 ps at typical, within them at every corner | 151 ps and 38 ps at typical, within them at every corner | pass, own clock report |
+| static IR drop | 2.0% top, 1.0% partition | 0.30% top, 0.034% partition | 0.30% | pass, signoff ir |
 | DRC, LVS, antenna | clean | clean at both levels | clean | pass, signoff drc, lvs, antenna |
 | router markers | 0 | 0 after the timing ECO, 0 after the trial session | 0 after `make eco` | pass, signoff routing |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (runs/024) | 100% lines, 99.5% branches (runs/024) | pass, signoff coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; partition 29 of 30, 17 of 20 | 28 of 30, 18 of 20 | pass, signoff mutants; survivors in runs/013, runs/023, runs/024, runs/026 |
-| scan chains | 8, within 10% | 620 or 621 shift clocks, all flush | 620 to 628 shift clocks, the 8 new flip-flops on chain 4, all flush | pass, own scan flush |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; partition 28 of 30, 17 of 20 | 28 of 30, 18 of 20 | pass, signoff mutants; survivors in runs/013, runs/023, runs/024, runs/026 |
+| scan chains | 8, within 10% | 620 or 621 shift clocks, all flush, release 1.2's order | 620 to 628 shift clocks, the 8 new flip-flops on chain 4, all flush | pass, own scan flush |
 | chain file against the netlist | every cell and scan-out bit as predicted | 4,968 cells, 11 loads; partition 1,522 cells | 4,976 cells, 11 loads | pass, own chain file check |
-| shift hold of the stitched hops (signoff's parasitics) | 0.1 ns at the flow's extraction | - | +0.153 ns fast, +0.270 typical, +0.472 slow (runs/025) | pass, ECO report, own flat timing |
+| shift hold of the stitched hops (ECO session, fast) | 0.1 ns | - | +0.142 ns on the placement estimate; +0.151 ns fast, +0.266 typical, +0.463 slow on signoff's parasitics | pass, ECO report, own flat timing |
 | four-state run | no unknown control output | 14 outputs known | 14 outputs known | pass, own four-state run |
-| ECO touch count | under 2% | - | 196 of 138,594 placed instances (0.14%) | pass, own touch count |
+| ECO touch count | under 2% | - | 195 of 141,482 placed instances (0.14%) | pass, own touch count |
 | what the ECO may change | `[frozen]` | - | ports, pins, outline, placement, clock tree, logic and top-metal grid unchanged but the listed exceptions | pass, signoff frozen |
 | ECO cells | metal-only | - | 118 spare gates and flip-flops, 1 spare antenna diode, no new cell; scan stitching takes no spare | pass, ECO report (runs/022, runs/025) |
-| netlists of the kept levels | release 1.1's SHA-256 | `placid_rip` and `sort_network` equal | - | pass, `make release-compare` |
+| what release 1.3 keeps | release 1.2's SHA-256 | synthesized netlist and placed DEF equal (runs/027); partition's netlist and DEF equal (runs/026) | - | pass, `make release-compare` |
 
 ## Documents
 
@@ -104,7 +106,7 @@ and OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator, KLayo
 | `make picture` | redraws the layout picture (`PICTURE_DB`, `PICTURE_PNG`) |
 
 Build results go to build/, which is not part of the repository. `make -j3 signoff` and `make handoff` from a clean
-checkout took @RTIME@ at 8 threads (runs/029). The flow's clock report reads signoff's activity file of an earlier
+checkout took 1 h 49 min at 8 threads (runs/029). The flow's clock report reads signoff's activity file of an earlier
 build for the trees' power when `CLOCK_POWER_ACTIVITY` names it, and otherwise leaves the register file's closed
 gates out.
 
