@@ -132,6 +132,12 @@ Closed:
 
 Open:
 
+- The plan asks for fewer, larger subtrees under the trunk and spines. Twelve and eighteen taps were tried and
+  not taken: twelve put the tree stage's insertion 0.23 ns higher, near the 3.5 ns limit, and eighteen hung an
+  SRAM clock pin on a leaf 900 um away and doubled the tree stage's hold cells. Release 1.3 keeps 24 taps and cuts
+  the buffers by dropping the 220 dummy loads (runs/028).
+- The release run's flow stages were built in a clean clone before the records were committed, and its
+  `make signoff` ran on the release commit after a fast-forward that changed no file a stage reads (runs/029).
 - The mutant draws leave the survivors that runs/013 and runs/023 explain, each without a test that a pin could
   show: `ack_seen` stuck at 0, a clock gate's test enable stuck at 0 and the saturation test of `facet_cycles` at
   the top, five registers of the partition without a reset, and at the ECO level also the test-mode bypass of a
