@@ -157,7 +157,7 @@ diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
    // Decode writes
    logic control_write;
    logic status_write;
-@@ -233,7 +245,7 @@
+@@ -245,7 +257,7 @@
        read_data <= '0;
        read_ack_toggle <= 1'b0;
      end else if (read_strobe) begin

@@ -134,13 +134,25 @@ module register_file
     end
   end
 
+  // Interlock state and enable for status, irq and read data, through two
+  // stages, since an opening clears both without a clock
+  logic interlock_opened_synced;
+  logic laser_enable_synced;
+
+  synchronizer #(.WIDTH(2)) u_interlock_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d({!interlock_closed, laser_enable}),
+    .q({interlock_opened_synced, laser_enable_synced})
+  );
+
   // Sticky status, an event wins over a clear in the same cycle
   logic [3:0] status_events;
   logic [3:0] status_clear;
   logic [3:0] status_sticky;
   logic [3:0] status_flags;
 
-  assign status_events = {facet_dropped_event, overflow_event, underrun_event, !interlock_closed};
+  assign status_events = {facet_dropped_event, overflow_event, underrun_event, interlock_opened_synced};
   assign status_clear = status_write ? data[3:0] : 4'b0000;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -151,8 +163,8 @@ module register_file
     end
   end
 
-  // Show an opening at once, before any clock edge has set the sticky bit
-  assign status_flags = {status_sticky[3:1], status_sticky[0] | !interlock_closed};
+  // Show an opening in the cycle that sets the sticky bit
+  assign status_flags = {status_sticky[3:1], status_sticky[0] | interlock_opened_synced};
 
   // Interrupt
   logic [3:0] irq_enable;
@@ -217,8 +229,8 @@ module register_file
     end else begin
       case (address)
         ADDRESS_ID: read_value = CHIP_ID;
-        ADDRESS_CONTROL: read_value = {12'b0, reset_readout_active, reset_raster_active, reset_vector_active, laser_enable};
-        ADDRESS_STATUS: read_value = {10'b0, laser_enable, interlock_closed, status_flags};
+        ADDRESS_CONTROL: read_value = {12'b0, reset_readout_active, reset_raster_active, reset_vector_active, laser_enable_synced};
+        ADDRESS_STATUS: read_value = {10'b0, laser_enable_synced, !interlock_opened_synced, status_flags};
         ADDRESS_IRQ_ENABLE: read_value = {12'b0, irq_enable};
         ADDRESS_FACET_CYCLES_LAST: read_value = facet_cycles_last;
         ADDRESS_FACET_CYCLES_MAX: read_value = facet_cycles_max;

@@ -17,10 +17,40 @@ module spi_port (
   input  logic [15:0] read_data
 );
 
-  // Clear the frame while chip select is high
+  // Arm the frame logic while chip select is high, and disarm it while rst_n
+  // and chip select are both low, so that a frame cut by a chip reset is
+  // ignored up to its end. Chip select passes four delay cells first, so that
+  // one that falls as rst_n rises never meets rst_n low.
+  logic [3:0] cs_n_delayed;
+  logic       arm_set_n;
+  logic       arm_clear_n;
+  logic       armed;
+
+  sg13g2_dlygate4sd3_1 u_cs_delay_0 (.A(spi_cs_n), .X(cs_n_delayed[0]));
+  sg13g2_dlygate4sd3_1 u_cs_delay_1 (.A(cs_n_delayed[0]), .X(cs_n_delayed[1]));
+  sg13g2_dlygate4sd3_1 u_cs_delay_2 (.A(cs_n_delayed[1]), .X(cs_n_delayed[2]));
+  sg13g2_dlygate4sd3_1 u_cs_delay_3 (.A(cs_n_delayed[2]), .X(cs_n_delayed[3]));
+
+  assign arm_set_n = !cs_n_delayed[3];
+  assign arm_clear_n = rst_n | cs_n_delayed[3];
+
+  // Hold the arm across spi_sclk edges. The kit's only flip-flop with both a
+  // set and a clear is this scan flip-flop, used here with its scan input off.
+  sg13g2_sdfbbp_1 u_armed (
+    .CLK(spi_clk),
+    .D(armed),
+    .SCD(1'b0),
+    .SCE(1'b0),
+    .SET_B(arm_set_n),
+    .RESET_B(arm_clear_n),
+    .Q(armed),
+    .Q_N()
+  );
+
+  // Clear the frame while chip select is high or the arm is off
   logic frame_rst_n;
 
-  assign frame_rst_n = rst_n & (!spi_cs_n | test_mode);
+  assign frame_rst_n = rst_n & ((!spi_cs_n & armed) | test_mode);
 
   // Count rising edges of the frame
   logic [5:0] edge_count;

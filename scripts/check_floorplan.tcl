@@ -505,14 +505,37 @@ foreach inst $cells {
     }
   }
 }
+# Flip-flops that the RTL keeps off the chains must match the setting and have their scan enable tied low
+set off_chain_patterns [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : {}}]
 set non_scan 0
+set off_chain 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
-  if {[string match sg13g2_*df* $name] && $name ne $scan_flop} {
+  if {![string match sg13g2_*df* $name] || $name eq $scan_flop} {
+    continue
+  }
+  set listed 0
+  foreach pattern $off_chain_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set listed 1
+    }
+  }
+  set enable [$inst findITerm SCE]
+  set tied 0
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    foreach iterm [[$enable getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tielo [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {$listed && $tied} {
+    incr off_chain
+  } else {
     incr non_scan
   }
 }
-result [expr {$non_scan == 0}] scan_flops "$flops scan flops, $non_scan flops without scan"
+result [expr {$non_scan == 0}] scan_flops "$flops scan flops, $off_chain kept off the chains with scan enable tied low, $non_scan flops without scan"
 
 # Partition chains, traced in the partition's own placed database
 set partition_lengths {}

@@ -59,7 +59,8 @@ for name, cell in groups(text, "cell"):
     print("endmodule")
 PY
 
-# Build as signoff does, with the kit's cell and SRAM models
+# Build as signoff does, with the kit's cell and SRAM models, ahead of them the set-clear flip-flop model that Verilator
+# needs in place of the kit's
 echo "bench: building $bench_top"
 rm -rf "$build/obj"
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
@@ -67,6 +68,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   --cc --main --exe --prefix Vbench --top-module "$bench_top" -o bench \
   --x-initial unique --x-assign unique --output-groups "$jobs" --output-split-cfuncs 1000 \
   -Irtl -Itb \
+  tb/models/sg13g2_sdfbbp_1.v \
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
   "$build/pads.v" \

@@ -65,7 +65,14 @@ scheme = "other"
 from = ["rst_n", "spi_cs_n"]
 to = ["u_spi_regs.u_port.*"]
 modes = ["func"]
-reason = "the SPI frame registers are cleared while rst_n is low or spi_cs_n is high, and leave reset at the falling edge of spi_cs_n, which comes at least 50 ns before the first spi_sclk edge"
+reason = "the SPI frame registers are cleared while rst_n is low, spi_cs_n is high or the port's arm is clear, and leave reset at the falling edge of spi_cs_n, which comes at least 50 ns before the first spi_sclk edge. The arm is set while spi_cs_n is high and cleared while rst_n is low inside a frame, and spi_sclk only holds it."
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_spi_regs.u_port.u_armed"]
+modes = ["shift"]
+reason = "the SPI port's arm follows spi_cs_n in shift mode too, but it is off the chains and reaches only the frame reset, which test_mode holds released"
 
 [[crossing]]
 scheme = "other"
@@ -89,7 +96,8 @@ reason = "outside pulses, counted on their rising edges after two stages on pix_
 [[crossing]]
 scheme = "reset"
 from = ["interlock"]
-reason = "an opening clears the enable register at once, and the release waits for a reset synchronizer on clk_core"
+to = ["u_spi_regs.u_interlock_guard.u_release.stage*"]
+reason = "an opening clears the interlock's reset synchronizer at once, which clears the enable register, and the release waits for two clk_core edges. Status, irq and read data take the synchronizer's output through two further stages."
 
 # FIFO pointers and handshake toggles
 [[crossing]]

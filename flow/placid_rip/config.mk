@@ -29,6 +29,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_canonicalize.tcl
 
 # Floorplan
+# The SPI port's chip select delay cells stand in the RTL, and the buffer removal would take them out
+export KEEP_CELLS = *u_cs_delay_*
 # Placement adds buffers, scan gates and ties to the synthesized cells: 405,694 um2 were placed
 # (spares left out) against the floorplan's 383,198 um2 in the placement of the fifth whole run
 export CORE_UTILIZATION = 53
@@ -95,6 +97,9 @@ export SRAM_STRAP_OFFSET = 5.0
 # Scan: the partition's four chains each start one of the eight, whose ends share
 # the vector inputs and the pixel outputs in shift mode
 export SCAN_CHAINS = 8
+# The SPI port's arm flip-flop needs a set and a clear, which only a scan flip-flop of the kit has. It holds its
+# state with the scan input tied off, and test_mode takes the frame logic out of its reach.
+export SCAN_OFF_CHAIN = u_spi_regs/u_port/u_armed
 export SCAN_ENABLE = u_pad_scan_en/p2c
 export SCAN_IN = $(foreach i,0 1 2 3 4 5 6 7,u_pad_vec_data_$(i)/p2c)
 export SCAN_IN_GATE = sg13g2_and2_1

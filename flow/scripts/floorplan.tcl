@@ -3,8 +3,18 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/util.tcl
 
-# Remove synthesis buffers and spread the tie cells
+# Remove synthesis buffers, keeping the RTL's own, and spread the tie cells
+foreach pattern [expr {[info exists ::env(KEEP_CELLS)] ? $::env(KEEP_CELLS) : {}}] {
+  set kept [get_cells -quiet $pattern]
+  if {[llength $kept] == 0} {
+    error "KEEP_CELLS pattern $pattern matches no cell"
+  }
+  set_dont_touch $kept
+}
 remove_buffers
+foreach pattern [expr {[info exists ::env(KEEP_CELLS)] ? $::env(KEEP_CELLS) : {}}] {
+  unset_dont_touch [get_cells $pattern]
+}
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   set tie_cell [get_lib_cells [lindex $tie 0]]
   set tie_lib [get_name [get_property [lindex $tie_cell 0] library]]

@@ -10,10 +10,15 @@ scan_replace
 # Count flops by master
 set report [open $::env(LEVEL_DIR)/scan.rpt w]
 set masters {}
+set off_chain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[is_flop $master]} {
-    dict incr masters [$master getName]
+  if {![is_flop $master]} {
+    continue
+  }
+  dict incr masters [$master getName]
+  if {[off_chain $inst]} {
+    incr off_chain
   }
 }
 set flops 0
@@ -22,10 +27,11 @@ dict for {name count} $masters {
   incr flops $count
 }
 report_line $report flops $flops
-set others $flops
+set others [expr {$flops - $off_chain}]
 if {[dict exists $masters $::env(SCAN_FLOP)]} {
-  set others [expr {$flops - [dict get $masters $::env(SCAN_FLOP)]}]
+  set others [expr {$others - [dict get $masters $::env(SCAN_FLOP)]}]
 }
+report_line $report off_chain_flops $off_chain
 report_line $report non_scan_flops $others
 
 # Clock gates take the scan enable on their test input

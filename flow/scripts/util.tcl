@@ -40,6 +40,19 @@ proc is_flop {master} {
   return [string match sg13g2_*df* [$master getName]]
 }
 
+# A flip-flop that the RTL keeps off the scan chains, whose own scan input is tied off
+proc off_chain {inst} {
+  if {![info exists ::env(SCAN_OFF_CHAIN)]} {
+    return 0
+  }
+  foreach pattern $::env(SCAN_OFF_CHAIN) {
+    if {[string match $pattern [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Exactly one instance whose name matches the pattern
 proc find_inst {pattern} {
   set found {}

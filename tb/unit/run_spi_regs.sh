@@ -11,8 +11,8 @@ mkdir -p "$build"
 # run, sets the time of this test.
 echo "building spi_regs_tb"
 verilator --binary --timing -j 2 -MAKEFLAGS "VM_PARALLEL_BUILDS=0 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ns/1ps --top-module spi_regs_tb --Mdir "$build/obj" -o spi_regs_tb \
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+  -Wno-MODDUP --timescale 1ns/1ps --top-module spi_regs_tb --Mdir "$build/obj" -o spi_regs_tb \
+  "$root/tb/models/sg13g2_sdfbbp_1.v" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$root/rtl/placid_rip_pkg.sv" "$root/rtl/synchronizer.sv" "$root/rtl/reset_sync.sv" \
   "$root/rtl/clock_mux.sv" "$root/rtl/clock_gate.sv" "$root/rtl/soft_reset.sv" "$root/rtl/clock_reset.sv" \
   "$root/rtl/interlock_guard.sv" "$root/rtl/spi_port.sv" "$root/rtl/register_file.sv" \

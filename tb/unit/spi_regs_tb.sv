@@ -16,6 +16,7 @@ module spi_regs_tb;
   localparam realtime SPI_HALF_PERIOD = 50ns;
   realtime spi_half_period = SPI_HALF_PERIOD;
   localparam realtime CORE_HALF_PERIOD = 4.3475ns;
+  localparam int CUT_EDGES[4] = '{1, 7, 8, 15};
 
   // Clocks
   logic    clk_core = 1'b0;
@@ -238,6 +239,66 @@ module spi_regs_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
+  // Count requests sent to the register file and MISO activity in a quiet frame
+  int  requests_sent = 0;
+  bit  miso_quiet = 1'b0;
+  int  miso_active = 0;
+  int  miso_first_edge = 0;
+  int  frame_edge = 0;
+
+  always @(u_spi_regs.read_toggle or u_spi_regs.write_toggle) begin
+    if (rst_core_n) begin
+      requests_sent++;
+    end
+  end
+
+  always @(spi_miso or miso_quiet) begin
+    if (miso_quiet && spi_miso !== 1'b0) begin
+      if (miso_active == 0) begin
+        miso_first_edge = frame_edge;
+      end
+      miso_active++;
+    end
+  end
+
+  // Drive a whole frame with a 20 ns rst_n pulse starting pulse_delay after
+  // spi_cs_n falls. MISO must stay 0 throughout, and no request may leave the
+  // port once rst_n is high again.
+  task automatic spi_frame_cut(input logic [31:0] frame, input realtime pulse_delay, input string what);
+    miso_active = 0;
+    miso_first_edge = 0;
+    frame_edge = 0;
+    miso_quiet = 1'b1;
+    spi_cs_n = 1'b0;
+    spi_mosi = frame[31];
+    fork
+      begin
+        #(pulse_delay);
+        rst_n = 1'b0;
+        #20ns;
+        rst_n = 1'b1;
+        requests_sent = 0;
+      end
+      begin
+        #50ns;
+        for (int edge_index = 0; edge_index < 32; edge_index++) begin
+          spi_sclk = 1'b1;
+          frame_edge = edge_index + 1;
+          #(SPI_HALF_PERIOD);
+          spi_sclk = 1'b0;
+          spi_mosi = edge_index < 31 ? frame[30-edge_index] : 1'b0;
+          #(SPI_HALF_PERIOD);
+        end
+      end
+    join
+    spi_cs_n = 1'b1;
+    #100ns;
+    miso_quiet = 1'b0;
+    core_cycles(20);
+    check(miso_active == 0, $sformatf("%s: MISO not 0 from edge %0d", what, miso_first_edge));
+    check(requests_sent == 0, $sformatf("%s: %0d requests after rst_n", what, requests_sent));
+  endtask
+
   task automatic pulse_event(ref logic event_signal);
     @(negedge clk_core);
     event_signal = 1'b1;
@@ -350,11 +411,14 @@ module spi_regs_tb;
     #1ns;
     check(laser_en === 1'b0, "laser_en after the opening");
     check(laser_enable === 1'b0, "enable register after the opening");
-    check(u_spi_regs.u_registers.status_flags[0] === 1'b1, "INTERLOCK_OPENED after the opening");
     #100ns;
     interlock = 1'b1;
     #100ns;
     check(laser_en === 1'b0, "laser_en after the interlock closed");
+
+    // Check the guard's record of the opening, since STATUS takes it through a
+    // synchronizer and so only once the core clock runs again
+    check(u_spi_regs.interlock_closed === 1'b0, "opening not held while the core clock is stopped");
     core_running = 1'b1;
     core_cycles(4);
     check(irq === 1'b1, "irq for INTERLOCK_OPENED");
@@ -475,6 +539,46 @@ module spi_regs_tb;
     rst_n = 1'b1;
     spi_write(ADDRESS_START_DELAY + 7'd63, 16'h0ABC);
     read_expect(ADDRESS_START_DELAY + 7'd63, 16'h0ABC, "START_DELAY written at the least lead");
+    rst_n = 1'b0;
+    #40ns;
+    rst_n = 1'b1;
+    read_expect(ADDRESS_ID, 16'h5052, "ID read at the least lead");
+
+    // Swap the order of the two changes in the time step, which must not matter
+    rst_n = 1'b0;
+    #40ns;
+    spi_cs_n = 1'b0;
+    rst_n = 1'b1;
+    spi_write(ADDRESS_START_DELAY + 7'd62, 16'h0DEF);
+    read_expect(ADDRESS_START_DELAY + 7'd62, 16'h0DEF, "START_DELAY written as rst_n rises");
+
+    $display("rst_n inside a read frame");
+    for (int index = 0; index < 8; index++) begin
+      int cut_edge;
+      int offset;
+      cut_edge = index < 4 ? CUT_EDGES[index] : $urandom_range(15, 1);
+      offset = $urandom_range(75, 5);
+      $display("  rst_n %0d ns after edge %0d", offset, cut_edge);
+      spi_frame_cut(32'h0000_0000, 50ns + (cut_edge - 1) * 100ns + offset * 1ns,
+                    $sformatf("read cut after edge %0d", cut_edge));
+      read_expect(ADDRESS_ID, 16'h5052, $sformatf("ID after a read cut after edge %0d", cut_edge));
+    end
+
+    $display("rst_n before edge 1 of a write frame");
+    for (int index = 0; index < 8; index++) begin
+      int offset;
+      offset = index == 0 ? 1 : index == 1 ? 20 : $urandom_range(20, 1);
+      $display("  rst_n %0d ns after spi_cs_n falls", offset);
+      spi_frame_cut(32'hC900_0124, offset * 1ns, $sformatf("write cut %0d ns after chip select", offset));
+      read_expect(ADDRESS_START_DELAY + 7'd9, 16'h0000, $sformatf("START_DELAY 9 after a write cut %0d ns after chip select", offset));
+    end
+
+    $display("truncated frame after a cut frame");
+    spi_frame({1'b1, ADDRESS_IRQ_ENABLE, 8'h00, 16'h0002}, 31, 1'b0, value);
+    read_expect(ADDRESS_IRQ_ENABLE, 16'h0000, "IRQ_ENABLE after a truncated write");
+    spi_write(ADDRESS_IRQ_ENABLE, 16'h0002);
+    read_expect(ADDRESS_IRQ_ENABLE, 16'h0002, "IRQ_ENABLE after a cut frame");
+    spi_write(ADDRESS_IRQ_ENABLE, 16'h0000);
 
     $display("test mode");
     spi_write(ADDRESS_CONTROL, 16'h0003);

@@ -53,4 +53,14 @@ if {$gate ne "NULL"} {
   puts "moved the enable of [$gate getName] to [$other getName]"
 }
 
+# Take the SPI port's arm flip-flop, kept off the chains, off its tied scan enable
+set arm [$block findInst u_spi_regs/u_port/u_armed]
+if {$arm ne "NULL"} {
+  set enable [$arm findITerm SCE]
+  set other [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+  $enable disconnect
+  $enable connect $other
+  puts "moved the scan enable of [$arm getName] to [$other getName]"
+}
+
 write_db $::env(BROKEN_DATABASE)

@@ -64,6 +64,7 @@ expect "halo/u_line_buffer_0"
 expect "scan_chain_"
 expect "scan_chain_5: .*not gated by the scan enable"
 expect "routing_layer"
+expect "scan_flops: .* 0 kept off the chains with scan enable tied low, 1 flops without scan"
 if [ $status -eq 0 ]; then
   echo "missed: the check passed the broken top"
   failed=$((failed + 1))
