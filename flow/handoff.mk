@@ -38,7 +38,7 @@ handoff_orfs = export HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_DIR)/$(1); \
   WORK_HOME=$(HANDOFF_DIR)/$(1)/orfs NUM_CORES=1 BUILD_ROOT=$(BUILD_DIR) PARTITION_VIEWS=$(HANDOFF_VIEWS) \
   run RUN_SCRIPT=$(PROJECT_DIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(3) STAGE_INPUT=$(BUILD_DIR)/$(1)/final.odb \
   STAGE_OUTPUT=$(HANDOFF_DIR)/$(1)/work/$(3).odb LEVEL_DIR=$(HANDOFF_DIR)/$(1)/work \
-  SDC_FILE=$(PROJECT_DIR)/constraints/$(call handoff_design,$(1))_func.sdc)
+  SDC_FILE=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_func.sdc)
 
 .PHONY: handoff handoff-run
 
@@ -62,14 +62,41 @@ handoff-inputs-%: handoff-run
 	@mkdir -p $(HANDOFF_DIR)/$*/logs $(HANDOFF_DIR)/$*/work
 	@echo "handoff $*: inputs present"
 
-# Copy layout, netlist, constraints, parasitics
+# Constraints of each mode for the routed database. The project's files propagate the clocks only once the flow has
+# built the trees, and the partition's take their port budgets from signoff's mean-arrival helper, so the delivered
+# files propagate the clocks without a condition and name the reference pin that the helper chose on this
+# database, in a session of each corner, which must agree.
+handoff-sdc-%: handoff-inputs-%
+	@design=$(call handoff_design,$*); \
+	for mode in $(HANDOFF_MODES); do \
+	  source=$(PROJECT_DIR)/constraints/$${design}_$$mode.sdc; references=""; \
+	  if grep -q at_mean_arrival $$source; then \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      log=$(HANDOFF_DIR)/$*/logs/reference_$${mode}_$$corner.log; \
+	      HANDOFF_DESIGN=$$design HANDOFF_CORNER=$$corner HANDOFF_SDC=$$source \
+	        HANDOFF_NETLIST=$(HANDOFF_SIGNOFF_DIR)/$*/layout/final.v \
+	        HANDOFF_SPEF=$$(ls $(HANDOFF_SIGNOFF_DIR)/$*/parasitics/$${corner}_*.spef) \
+	        HANDOFF_PARTITION_LIB=$(if $(filter $(HANDOFF_PARTITION),$*),,$(HANDOFF_VIEWS)/$(HANDOFF_PARTITION)_$$corner.lib) \
+	        timeout 1800 sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/handoff_reference.tcl > $$log 2>&1 || \
+	        { tail -5 $$log; echo "handoff $*: FAIL, no reference pin for $$mode at $$corner"; exit 1; }; \
+	      references="$$references $$(sed -n 's/^handoff reference: [a-z]* //p' $$log | tr '\n' ' ')"; \
+	    done; \
+	    distinct=$$(echo $$references | tr ' ' '\n' | sed 's/=.*//' | sort | uniq -c | awk '$$1 != $(words $(HANDOFF_CORNERS))'); \
+	    [ -z "$$distinct" ] && [ $$(echo $$references | tr ' ' '\n' | sort -u | wc -l) -eq $$(echo $$references | tr ' ' '\n' | sed 's/=.*//' | sort -u | wc -l) ] || \
+	      { echo "handoff $*: FAIL, the corners chose different reference pins for $$mode:$$references"; exit 1; }; \
+	    references=$$(echo $$references | tr ' ' '\n' | sort -u | sed 's/^/--reference-pin /' | tr '\n' ' '); \
+	  fi; \
+	  python3 $(PROJECT_DIR)/scripts/handoff_sdc.py $$source $(HANDOFF_DIR)/$*/$${design}_$$mode.sdc $$references \
+	    --header "$(call handoff_header,scripts/handoff_sdc.py) and constraints/$${design}_$$mode.sdc" || exit 1; \
+	done
+
+# Copy layout, netlist, parasitics
 handoff-layout-%: handoff-inputs-%
 	cp $(BUILD_DIR)/$*/final.gds $(BUILD_DIR)/$*/final.v $(BUILD_DIR)/$*/final.def $(HANDOFF_DIR)/$*/
-	cp $(foreach m,$(HANDOFF_MODES),$(PROJECT_DIR)/constraints/$(call handoff_design,$*)_$(m).sdc) $(HANDOFF_DIR)/$*/
 	cp $(foreach c,$(HANDOFF_CORNERS),$(call handoff_spef,$*,$(c))) $(HANDOFF_DIR)/$*/
 
 # Abstract and timing views
-handoff-views-%: handoff-inputs-%
+handoff-views-%: handoff-sdc-%
 	@$(if $(filter $(HANDOFF_PARTITION),$*),cp $(HANDOFF_VIEWS)/$*.lef \
 	  $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$*_$(c).lib) $(HANDOFF_DIR)/$*/,\
 	for corner in $(HANDOFF_CORNERS); do \
@@ -80,9 +107,9 @@ handoff-views-%: handoff-inputs-%
 	done)
 
 # Pin list
-handoff-pins-%: handoff-inputs-%
+handoff-pins-%: handoff-sdc-%
 	@export HANDOFF_HEADER="$(call handoff_header,scripts/handoff_pins.tcl)" HANDOFF_PARTITIONS=$(HANDOFF_PARTITION) \
-	  HANDOFF_SHIFT_SDC=$(PROJECT_DIR)/constraints/$(call handoff_design,$*)_shift.sdc; \
+	  HANDOFF_SHIFT_SDC=$(HANDOFF_DIR)/$*/$(call handoff_design,$*)_shift.sdc; \
 	  $(call handoff_orfs,$*,handoff_pins.tcl,pins)
 
 # IR drop from signoff's analysis
@@ -91,10 +118,10 @@ handoff-ir-%: handoff-inputs-%
 	  python3 $(PROJECT_DIR)/scripts/handoff_ir.py $* $(HANDOFF_SIGNOFF_DIR)/$* $(BUILD_DIR)/$*/final.odb \
 	  $(HANDOFF_DIR)/$*/ir.rpt --header "$(call handoff_header,scripts/handoff_ir.py)")
 
-# Timing by mode and corner
-handoff-timing-%: handoff-inputs-%
+# Timing by mode and corner, from the delivered files alone
+handoff-timing-%: handoff-sdc-%
 	@HANDOFF_HEADER="$(call handoff_header,scripts/handoff_timing.tcl)" \
-	  HANDOFF_JOBS=$(HANDOFF_JOBS) HANDOFF_CONSTRAINTS=$(PROJECT_DIR)/constraints \
+	  HANDOFF_JOBS=$(HANDOFF_JOBS) HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/$* \
 	  $(PROJECT_DIR)/scripts/handoff_timing.sh $* $(call handoff_design,$*) $(HANDOFF_SIGNOFF_DIR)/$* \
 	  $(HANDOFF_DIR)/$* $(if $(filter $(HANDOFF_PARTITION),$*),,$(HANDOFF_VIEWS))
 

@@ -16,30 +16,7 @@ proc capture {args} {
   return $text
 }
 
-# Corner views
-set library $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}]
-lassign [dict get $views $corner] cells pads memories
-set liberty [list $library/$cells.lib $library/$pads.lib]
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
-  lappend liberty $sram/${macro}_$memories.lib
-}
-if {$::env(HANDOFF_PARTITION_LIB) ne ""} {
-  lappend liberty $::env(HANDOFF_PARTITION_LIB)
-}
-foreach file $liberty {
-  puts "handoff timing: reading [file tail $file]"
-  read_liberty $file
-}
-
-# Netlist and parasitics
-read_verilog $::env(HANDOFF_NETLIST)
-link_design $design
-read_spef $::env(HANDOFF_SPEF)
+source [file join [file dirname [info script]] handoff_load.tcl]
 
 # Count the drivers left without parasitics. A port's net joins the bond pad to the pad cell by abutment and has
 # no wire, and an output that drives no cell with a timing view needs none.
@@ -74,10 +51,8 @@ foreach line [split [capture report_parasitic_annotation -report_unannotated] "\
 }
 puts "handoff timing: [llength $unannotated] drivers with timed loads lack parasitics"
 
-# Mode constraints
-set ::clock_tree_built 1
+# Mode constraints, as delivered
 read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
 puts "handoff timing: $level $mode $corner, [llength [all_registers]] registers, [llength [all_clocks]] clocks"
 
 set report [open $report_file w]
