@@ -68,7 +68,7 @@ early: early-sort_network early-placid_rip
 
 # Everything that CI runs
 ci: tools $(ECO_CI) lint unit check-model function place check-constraints early check-floorplan test-check-floorplan \
-  four-state scan-flush-sort_network test-own-checks \
+  four-state scan-flush-sort_network reset-crossings-synth test-own-checks \
   test-check-constraints
 
 # Layout picture of a database (PICTURE_DB), written to PICTURE_PNG
@@ -109,6 +109,35 @@ flat-timing:
 utilization:
 	UTIL_TOP=$(OWN_TOP) UTIL_PARTITION=$(OWN_PARTITION) openroad -threads 1 -no_init -no_splash -exit scripts/utilization.tcl
 
+# Asynchronously asserted registers sampled as data, on one level's netlist
+RESET_CROSSINGS_LEVEL ?= placid_rip
+RESET_CROSSINGS_NETLIST ?= $(BUILD_DIR)/$(RESET_CROSSINGS_LEVEL)/synth.v
+reset-crossings:
+	RESET_CROSSINGS_BUILD=$(BUILD_DIR) RESET_CROSSINGS_LEVEL=$(RESET_CROSSINGS_LEVEL) \
+	  RESET_CROSSINGS_NETLIST=$(RESET_CROSSINGS_NETLIST) sta -no_init -no_splash -exit scripts/reset_crossings.tcl
+
+# Both levels' synthesized netlists in CI, and their final netlists with the other own checks
+reset-crossings-synth:
+	@$(MAKE) --no-print-directory reset-crossings
+	@$(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_LEVEL=sort_network
+
+reset-crossings-final:
+	@$(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_NETLIST=$(BUILD_DIR)/placid_rip/final.v
+	@$(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_LEVEL=sort_network \
+	  RESET_CROSSINGS_NETLIST=$(BUILD_DIR)/sort_network/final.v
+
+.PHONY: reset-crossings reset-crossings-synth reset-crossings-final
+
+# Arm clear margin of the SPI port after rst_n, at every corner of the signed-off top
+SPI_ARM_MARGIN_NETLIST ?= $(BUILD_DIR)/signoff/placid_rip/layout/final.v
+SPI_ARM_MARGIN_PARASITICS ?= $(BUILD_DIR)/signoff/placid_rip/parasitics
+SPI_ARM_MARGIN_VIEWS ?= $(BUILD_DIR)/sort_network/views
+spi-arm-margin:
+	SPI_ARM_MARGIN_NETLIST=$(SPI_ARM_MARGIN_NETLIST) SPI_ARM_MARGIN_PARASITICS=$(SPI_ARM_MARGIN_PARASITICS) \
+	  SPI_ARM_MARGIN_VIEWS=$(SPI_ARM_MARGIN_VIEWS) sta -no_init -no_splash -exit scripts/spi_arm_margin.tcl
+
+.PHONY: spi-arm-margin
+
 # Chain files against a simulation of the final netlists. The chain file is written afresh from the final database
 # first, but not through make's prerequisites, which would rebuild a final database whose flow scripts changed
 # after signoff.
@@ -125,14 +154,14 @@ scan-chain-check-placid_rip:
 .PHONY: scan-chain-check-sort_network scan-chain-check-placid_rip
 
 test-own-checks:
-	@set -e; for check in four_state scan_flush clock_report flat_timing utilization metal_fill handoff_manifest scan_chains scan_chain_check power_classes; do tests/cases/$$check/run.sh; done
+	@set -e; for check in four_state scan_flush clock_report flat_timing utilization reset_crossings spi_arm_margin metal_fill handoff_manifest handoff_sdc scan_chains scan_chain_check power_classes; do tests/cases/$$check/run.sh; done
 	@tests/cases/release_compare/run.sh --without-build
 
 # Both levels to GDS with their hand-off views, then signoff and the own checks on the final databases. Every
 # step runs, and the target fails if any of them failed. Utilization reads the placed databases, because starting
 # utilization is defined at placement and the final ones also hold the tree, repair buffers and fill.
 OWN_CHECKS = scan-flush-sort_network scan-flush-placid_rip four-state-final clock-report flat-timing \
-  scan-chain-check-sort_network scan-chain-check-placid_rip
+  scan-chain-check-sort_network scan-chain-check-placid_rip reset-crossings-final
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -150,18 +179,15 @@ power-classes:
 	  python3 scripts/power_classes.py $(BUILD_DIR)/signoff/$$level --partition $(BUILD_DIR)/signoff/sort_network || exit 1; \
 	done
 
-# What this release keeps, against release 1.2: the partition's final netlist and DEF against its manifest, the
-# top's synthesized netlist and placed DEF against the reference hashes. The top's final netlist is left out,
-# since its clock tree is rebuilt.
+# What this release keeps: the partition's final netlist and DEF against release 1.2's manifest. The top is left
+# out, since its RTL changed.
 RELEASE_BASE ?= runs/026-release-1.2.rst
 RELEASE_BASE_FILES = sort_network/final.v sort_network/final.def
-RELEASE_REFERENCE ?= runs/027-release-1.2-reference-hashes.rst
-RELEASE_REFERENCE_FILES = placid_rip/synth.v placid_rip/place.def
-RELEASE_NOT_COMPARED = placid_rip/final.v=the top's clock tree is rebuilt in release 1.3
+RELEASE_NOT_COMPARED = placid_rip/synth.v placid_rip/place.def placid_rip/final.v
 release-compare:
-	python3 scripts/release_compare.py --not-compared "$(RELEASE_NOT_COMPARED)" \
-	  $(RELEASE_BASE) $(foreach f,$(RELEASE_BASE_FILES),$(f)=$(BUILD_DIR)/$(f)) \
-	  $(RELEASE_REFERENCE) $(foreach f,$(RELEASE_REFERENCE_FILES),$(f)=$(BUILD_DIR)/$(f))
+	python3 scripts/release_compare.py \
+	  $(foreach f,$(RELEASE_NOT_COMPARED),--not-compared "$(f)=the top's SPI port and register file changed") \
+	  $(RELEASE_BASE) $(foreach f,$(RELEASE_BASE_FILES),$(f)=$(BUILD_DIR)/$(f))
 
 # Every level from a clean checkout to GDS, the late change included, a trial router session on the top, then
 # signoff and the own checks on the three final databases. Independent steps may run side by side (make -j3).
@@ -208,7 +234,7 @@ signoff-eco-own-checks: signoff-sort_network signoff-placid_rip_eco
 
 # A release run also holds what it keeps to release 1.2, as soon as the files are written. The partition's final
 # stage writes its netlist and DEF.
-signoff-release-compare: final-sort_network $(BUILD_DIR)/placid_rip/synth.v $(BUILD_DIR)/placid_rip/place.def
+signoff-release-compare: final-sort_network
 	@$(MAKE) --no-print-directory release-compare || touch $(SIGNOFF_FAILED)
 
 .PHONY: signoff-steps signoff-eco-layout $(addprefix signoff-,$(SIGNOFF_LEVELS)) signoff-route-trial signoff-own-checks signoff-eco-own-checks \

@@ -161,7 +161,10 @@ ECO_OWN_BUILD = $(BUILD_DIR)/own_checks/placid_rip_eco
 ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/placid_rip_eco
 ECO_PARTITION_SIGNOFF_DIR = $(BUILD_DIR)/signoff/sort_network
 ECO_OWN_CHECKS = eco-scan-flush eco-four-state eco-clock-report eco-flat-timing eco-utilization eco-touch \
-  eco-scan-chain-check
+  eco-scan-chain-check eco-reset-crossings
+
+eco-reset-crossings:
+	@$(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_NETLIST=$(ECO_LEVEL_DIR)/final.v
 
 eco-scan-flush:
 	SCAN_FLUSH_BUILD=$(ECO_OWN_BUILD)/scan_flush SCAN_CHAIN_REPORT=$(ECO_LEVEL_DIR)/scan_chains.rpt \

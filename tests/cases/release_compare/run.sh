@@ -110,7 +110,7 @@ make -C "$root" --no-print-directory release-compare BUILD_DIR="$work/build" REL
   RELEASE_REFERENCE="$work/reference.rst" > "$work/make_target.log" 2>&1
 echo $? > "$work/make_target.status"
 echo "comparing make_missing_def"
-rm -f "$work/build/placid_rip/place.def"
+rm -f "$work/build/sort_network/final.def"
 make -C "$root" --no-print-directory release-compare BUILD_DIR="$work/build" RELEASE_BASE="$work/base.rst" \
   RELEASE_REFERENCE="$work/reference.rst" > "$work/make_missing_def.log" 2>&1
 echo $? > "$work/make_missing_def.status"
@@ -156,12 +156,12 @@ expect unread_line "^release_compare: FAIL, .*unread_line.rst line [0-9]*: canno
 expect no_block "^release_compare: FAIL, .*no_block.rst has 0 paragraphs that start with" 1
 expect no_record "^release_compare: FAIL, cannot read .*no_such.rst" 1
 expect no_files "^release_compare: FAIL, no file to compare with .*reference.rst" 1
-expect make_target "^release_compare: not compared: placid_rip/final.v, the top's clock tree is rebuilt" 0
-expect make_target "^release_compare: PASS, $all_four" 0
-expect make_missing_def "^release_compare: cannot read .*/placid_rip/place.def: No such file" 2
+expect make_target "^release_compare: not compared: placid_rip/synth.v, the top's SPI port and register file changed" 0
+expect make_target "^release_compare: PASS, sort_network/final.v, sort_network/final.def" 0
+expect make_missing_def "^release_compare: cannot read .*/sort_network/final.def: No such file" 2
 if [ $with_build -eq 1 ]; then
   expect final_as_placed "^release_compare: .*final.def differs from placid_rip/place.def of release 1.2" 1
-  expect release "^release_compare: PASS, $all_four" 0
+  expect release "^release_compare: PASS, sort_network/final.v, sort_network/final.def" 0
 else
   echo "not run: the files of $build against $base and $reference (--without-build)"
 fi
