@@ -121,8 +121,9 @@ Second review
      - serious
      - With ``clk_core`` stopped, a short interlock opening drops ``laser_en`` and raises it again, because only the
        clocked copy clears the enable bit; status and ``irq`` never see it.
-     - An open interlock clears the enable register and sets INTERLOCK_OPENED through asynchronous pins, released
-       by a synchronizer on ``clk_core``, blocked in ``test_mode``.
+     - An open interlock clears the enable register through its asynchronous reset and is held in a reset
+       synchronizer on ``clk_core`` until the clock runs, blocked in ``test_mode``. Status and ``irq`` see it
+       through a two-stage synchronizer.
      - bench run ``interlock``
    * - S3
      - serious

@@ -197,7 +197,7 @@ Clocks and port budgets
      - west 14
      - 50 MHz, data on both edges
      - 20.0 ns
-     - runs continuously while the data server sends
+     - runs while the data server sends, and may stop low as the interface document's Transfer section allows
    * - ``spi_sclk``
      - south 3
      - up to 10 MHz
@@ -348,7 +348,9 @@ Start-up
 1. Hold ``rst_n`` low while the supplies come up and for at least 20 ns, then release it with ``clk_core``
    running. The release reaches each clock domain through a two-stage synchronizer on that domain's clock.
 2. Write the start delay table (addresses 0x40 to 0x7F). ``pix_clk`` need not run yet. You can start an SPI frame
-   as soon as ``rst_n`` is high, as long as ``spi_cs_n`` falls at least 50 ns before the first ``spi_sclk`` edge.
+   as soon as ``rst_n`` is high, as long as ``spi_cs_n`` falls at least 50 ns before the first ``spi_sclk`` edge. If
+   ``spi_cs_n`` was low during the reset, raise it before the first frame, because the chip ignores a frame that
+   was under way while ``rst_n`` was low (see the interface document, SPI port).
 3. In ``placid_rip_eco`` only, write POLARITY (address 0x06) before the first facet is sent (see `Image polarity`_).
 4. Write IRQ_ENABLE as needed.
 5. Have the data server send an end-of-facet record, then the first facets. The chip discards records up to and
@@ -384,10 +386,17 @@ write (0x0003 restarts the vector input and keeps the laser enabled).
 * A vector input reset drops the facet being received and sets STATUS.FACET_DROPPED if it held a crossing. The
   server must send a new end-of-facet record before the next facet. ``vec_ready`` returns high within six strobe
   periods of the reset's end, provided ``vec_strobe`` runs.
-* A raster reset drops the facets that were waiting to be rasterized and the facet in progress, so the server must
-  send them again. Facets already complete in the line buffers are exposed as usual.
+* A raster reset drops the facets that were waiting to be rasterized and the facet being rasterized. Facets
+  already complete in the line buffers are exposed as usual.
 * A readout reset drops every complete facet not yet sent and restarts the facet count. The readout then waits for
   the next ``index``.
+
+Nothing at the pins or in the registers shows which facets a reset dropped (a facet near completion, or an
+end-of-facet record still in the vector FIFO), so the server cannot tell which to send again. To resume without
+knowing, reset the vector input, the raster pipeline and the readout in one write (0x000F keeps the laser enabled),
+so that the chip holds no facet. Then have the server send an end-of-facet record and the facets again from
+facet 0, which the chip exposes from the first SOS after the next ``index``. As at start-up, facet 0 must be
+rasterized by that SOS, or it waits for the next one and sets STATUS.UNDERRUN.
 
 An underrun (STATUS.UNDERRUN) or an overflow (STATUS.OVERFLOW) needs no reset. The facet that was not ready waits
 for the next SOS, and the crossings after the 256th of a line are dropped while the rest of the facet is
@@ -567,8 +576,9 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
      - signoff's parasitics of each corner
      - the same
    * - ``*_func.sdc``, ``*_shift.sdc``
-     - the top's constraints of each mode (the ECO database uses the top's)
-     - the partition's constraints
+     - the top's constraints of each mode for the routed database, with propagated clocks (the ECO database uses
+       the top's)
+     - the partition's constraints, also with propagated clocks
    * - ``pads.csv``, ``partition_pins.csv``
      - pin list: each pad by side and order with its cell, centre, bond pad centre, direction and function in
        each mode, then the partition's pins with layer and position
@@ -597,10 +607,11 @@ the folder in front of ``rtl/`` removed.
 Known limits
 ------------
 
-* The hand-off timing reports are made by OpenSTA on the flat netlist that signoff exported from each final
-  database, with signoff's parasitics of the corner. The top's reports time the partition through its Liberty
-  view, so the partition's internal paths appear only in the partition's reports. The project's flat timing covers
-  both levels together.
+* The hand-off timing reports are made by OpenSTA with the delivered SDC of each mode and signoff's parasitics of
+  each corner. A plain STA session that reads ``final.v``, the SPEF of a corner and the delivered SDC of a mode,
+  with the Liberty views that the report's header lists, gives the report's slacks. The top's reports time the
+  partition through its Liberty view, so the partition's internal paths appear only in the partition's reports.
+  The project's flat timing covers both levels together.
 * ``test_mode`` and ``scan_en`` must be tied low. A high ``test_mode`` switches the pixel, vector and SPI clocks
   to ``clk_core``, passes ``rst_n`` around the reset synchronizers and holds ``laser_en`` low. A high ``scan_en``
   makes the registers shift.

@@ -36,7 +36,7 @@ Ports
    * - ``vec_strobe``
      - in
      - own
-     - vector strobe, 50 MHz, runs continuously while the vector input is enabled
+     - vector strobe, 50 MHz, which may stop low after the last record (see Transfer)
    * - ``vec_data[15:0]``
      - in
      - ``vec_strobe``
@@ -147,7 +147,13 @@ Transfer
 falling edge. A record transfers at a rising edge at which both ``vec_valid`` and ``vec_ready`` are high.
 ``vec_ready`` is launched by the rising edge before, so you can sample it at one rising edge and decide ``vec_valid``
 for the next. ``vec_data`` and ``vec_valid`` must be stable from 4.5 ns after each strobe edge until 1.0 ns after
-the next edge. ``vec_ready`` is low while the vector input is in reset.
+the next edge. Each high and each low phase of ``vec_strobe`` must last at least 10.0 ns. ``vec_ready`` is low
+while the vector input is in reset.
+
+A record enters the chip at the rising edge after the falling edge that carries its bits 31 to 16. After the last
+record, give ``vec_strobe`` that rising edge and the falling edge after it. It may then stay low. A strobe that stops
+earlier leaves the last record in the capture registers, and an end-of-facet record left there keeps its facet open
+until the strobe runs again.
 
 Pixel output
 ------------
@@ -162,16 +168,16 @@ Line timing
 
 Let E0 be the rising edge of ``pix_clk`` at which the chip's first synchronizer stage captures ``sos`` high. Beam
 b's first pixel pair is launched at edge E0 + 4 + D(f, b), where D(f, b) is the start delay of the facet f and beam
-b. The line then takes 8,192 pixel clocks, and pixels 2k and 2k+1 of the line are sent in its clock k on
-``pix_data[2b]`` and ``pix_data[2b+1]``. ``pix_line_valid`` is high in every clock in which at least one beam is
-inside its line. A beam outside its line sends 0.
+b. The line then takes 8,192 pixel clocks, and in its clock k it sends pixel 2k on ``pix_data[2b]`` and pixel 2k+1
+on ``pix_data[2b+1]``. ``pix_line_valid`` is high in every clock in which at least one beam is inside its line. A
+beam outside its line sends 0.
 
 The extra count of 4 clocks is the same on every facet and beam. Measured from the SOS pin, it varies by one pixel
 clock, because a rising ``sos`` close to a ``pix_clk`` edge can be captured at that edge or at the next one.
 
 ``pix_data`` and ``pix_line_valid`` change after the rising edge of ``pix_clk_out``. Sample them with the next
-rising edge: each output is valid from 1.0 ns after an edge of ``pix_clk_out`` until 4.0 ns before the following
-one, at every corner.
+rising edge: each output is stable from 4.0 ns before each rising edge of ``pix_clk_out`` until 1.0 ns after it,
+at every corner.
 
 Facets and SOS
 ~~~~~~~~~~~~~~
@@ -183,13 +189,15 @@ pixel clocks before facet 0's SOS, because it starts the fetch of facet 0's star
 least 8,192 pixel clocks plus the largest start delay plus 16 pixel clocks.
 
 Rasterized facets are exposed in the order in which their end-of-facet records arrived, each at the first SOS that
-finds all four of its lines ready. If a facet is not ready at an SOS, all four beams stay blank for that facet,
-STATUS.UNDERRUN is set, and the facet waits for the next SOS, so no beam ever runs a facet ahead of another. An SOS
-that arrives while a line is still being sent starts nothing and sets STATUS.UNDERRUN; the facet count still
-advances.
+finds all four of its lines ready. If a facet is not ready at an SOS, all four beams stay blank for that facet and
+``pix_line_valid`` stays low, STATUS.UNDERRUN is set, and the facet waits for the next SOS, so no beam ever runs a
+facet ahead of another. An SOS that arrives while a line is still being sent starts nothing and sets
+STATUS.UNDERRUN; the facet count still advances.
 
 After ``rst_n`` and after a readout reset the chip exposes nothing until it has seen ``index`` and fetched facet 0's
-start delays. An SOS before then is ignored and sets no status.
+start delays. An SOS before then is ignored and sets no status. An ``index`` that is high when ``rst_n`` or a
+readout reset ends counts as seen at that moment, and one that rises and falls while the readout is still in reset
+is not seen.
 
 Rasterizing takes at most 8,192 core cycles a facet with 256 crossings on every line, so a polygon whose facet
 period exceeds the line time never waits for the chip once the data server keeps up.
@@ -234,17 +242,26 @@ Timing rules of the port:
      - value
    * - ``spi_sclk`` period
      - at least 100 ns
+   * - ``spi_sclk`` high and low time
+     - free, since the chip uses only the rising edges
    * - ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``
      - at least 50 ns
    * - ``spi_mosi`` setup and hold to the rising edge
      - 40 ns before, 0 ns after
+   * - last rising edge of ``spi_sclk`` to ``spi_cs_n`` rising
+     - at least 50 ns
    * - ``spi_cs_n`` high between frames
      - at least 100 ns
    * - ``rst_n`` high to ``spi_cs_n`` falling
      - at least 0 ns
 
-The shift register and bit count are cleared while ``spi_cs_n`` is high or ``rst_n`` is low, so a frame starts
-cleanly at the falling edge of ``spi_cs_n``. While the core is in reset the chip ignores writes, and reads return 0.
+The shift register, bit count and MISO stage are cleared while ``spi_cs_n`` is high or ``rst_n`` is low. If
+``rst_n`` goes low during a frame, they stay cleared until ``spi_cs_n`` has been high, so the chip ignores the rest of
+that frame: no request reaches the core, and ``spi_miso`` stays 0. A frame whose ``spi_cs_n`` falls while ``rst_n``
+is low is ignored in the same way up to its end, except that one falling less than the chip select delay before
+``rst_n`` rises (the specification gives it under Modes and resets) may instead work normally. The next frame starts
+at the next falling edge of ``spi_cs_n``, and a frame whose ``spi_cs_n`` falls as ``rst_n`` rises, or later, works
+normally. While the core is in reset the chip ignores writes, and reads return 0.
 
 Registers
 ---------
@@ -337,7 +354,7 @@ STATUS
      - function
    * - 0
      - INTERLOCK_OPENED
-     - the interlock opened; set without a clock
+     - the interlock opened, or was open when ``rst_n`` ended
    * - 1
      - UNDERRUN
      - an SOS found no ready facet, or came during a line
@@ -352,11 +369,15 @@ STATUS
      - the interlock input after synchronization
    * - 5
      - LASER_ENABLE
-     - the enable register
+     - the enable register after synchronization
 
 Bits 3 to 0 stay set until you write 1 to them. ``irq`` is registered on ``clk_core`` and is high from the core
-cycle after any of them is set with its enable bit in IRQ_ENABLE. INTERLOCK_OPENED reads 1 as soon as the
-interlock opens, clock or no clock, and INTERLOCK_CLOSED returns to 1 two core clocks after the interlock closes.
+cycle after any of them is set with its enable bit in IRQ_ENABLE. INTERLOCK_OPENED, INTERLOCK_CLOSED and
+LASER_ENABLE as read in STATUS and CONTROL pass a two-stage synchronizer on ``clk_core``. INTERLOCK_OPENED reads 1
+within three core clocks of an opening, and ``irq`` follows one clock later. An opening while every clock is
+stopped is held until ``clk_core`` has run two edges after the interlock closed, and INTERLOCK_OPENED is set then.
+INTERLOCK_CLOSED returns to 1 four core clocks after the interlock closes. If ``interlock`` is low as ``rst_n``
+ends, INTERLOCK_OPENED is set, and STATUS reads 0x0001.
 
 FACET_CYCLES
 ~~~~~~~~~~~~
@@ -416,10 +437,10 @@ Interlock and laser enable
 ``laser_en`` is high only while CONTROL.LASER_ENABLE is 1, ``interlock`` is high and ``test_mode`` is low. It is
 one gate from the ``interlock`` pin to the ``laser_en`` pin, so it falls within 8.0 ns of the interlock opening
 whether or not any clock runs. The pixel outputs carry on unchanged, so the image stays in step when the interlock
-closes again. An opening of any length also clears LASER_ENABLE and sets INTERLOCK_OPENED without
-a clock. Both stay so until ``interlock`` has been high for two core clocks, after which you must write
-LASER_ENABLE again. A write of 1 to LASER_ENABLE while the interlock is open, or before those two clocks, is
-ignored.
+closes again. An opening of any length also clears LASER_ENABLE at once, without a clock, and sets
+INTERLOCK_OPENED (see STATUS for when it reads 1). LASER_ENABLE stays 0 until ``interlock`` has been high for two
+core clocks, after which you must write it again. A write of 1 to LASER_ENABLE while the interlock is open, or
+before those two clocks, is ignored.
 
 Resets
 ------
@@ -444,8 +465,8 @@ the logic behind it is in reset.
      - facets already closed, and all later stages
    * - RESET_RASTER
      - closed facets that wait for the sorter, the sorter, the merge, the span fill and the facet being written into
-       the line buffers; FACET_CYCLES_MAX
-     - facets complete in the line buffers, which are exposed as usual
+       the line buffers; FACET_CYCLES_LAST and FACET_CYCLES_MAX
+     - the facet being received, and facets complete in the line buffers, which are exposed as usual
    * - RESET_READOUT
      - the line reader, the pixel FIFOs, the readout and every complete facet not yet sent; the facet count
      - the raster pipeline and its facet in progress

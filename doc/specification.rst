@@ -228,8 +228,16 @@ Modes and resets
 
 ``rst_n`` asserts every reset at once without a clock and is released through a two-stage synchronizer in each
 domain. The SPI shift register, bit count and MISO stage have no synchronizer. They are cleared while ``spi_cs_n`` is
-high or ``rst_n`` is low and leave reset at the falling edge of ``spi_cs_n``, which must lead the first clock edge by
-50 ns. The three soft resets of CONTROL last 16 core cycles.
+high, ``rst_n`` is low or the port's arm flip-flop is clear, and otherwise leave reset at the falling edge of
+``spi_cs_n``, which must lead the first clock edge by 50 ns. The arm is set while ``spi_cs_n``, delayed by four
+delay cells (about 2.4 ns at the slow corner and 1.1 ns at the fast one), is high, and cleared while ``rst_n`` and
+the delayed chip select are both low. Its set and clear act without a clock, and ``spi_sclk`` only holds it. A frame
+that ``rst_n`` interrupts, or whose chip select fell while ``rst_n`` was low, therefore stays in reset up to its end,
+and the next frame starts at the next falling edge of ``spi_cs_n``. The delay makes sure that a chip select falling
+as ``rst_n`` rises never meets ``rst_n`` low at the clear. One that falls less than the delay before ``rst_n`` rises
+leaves the arm set as well, and its frame then works normally. The kit's only flip-flop with both a set and a clear
+is a scan flip-flop (``sg13g2_sdfbbp_1``), so the arm uses it with its scan input tied off and stays off the scan
+chains. The three soft resets of CONTROL last 16 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +281,12 @@ released (the fourth after ``rst_readout_core_n`` is released), and the write si
 
 The interlock acts without a clock. ``laser_en`` is one gate in the wrapper ``laser_gate``, the AND of the enable
 register, the raw ``interlock`` input and NOT ``test_mode``, bounded pad to pad by the 8.0 ns maximum delay. A low
-``interlock`` also clears the enable register and sets INTERLOCK_OPENED through their asynchronous pins, released
-through a reset synchronizer on ``clk_core``, so software must enable again after any opening, even one shorter than
-a clock period.
+``interlock`` also clears the enable register through its asynchronous reset, which a reset synchronizer on
+``clk_core`` releases two core clocks after the interlock closes, so software must enable again after any opening,
+even one shorter than a clock period. The reset synchronizer's output holds the opening until ``clk_core`` has run
+two edges after the interlock closed, so an opening with every clock stopped is kept too. The status bits, ``irq``
+and the read data of STATUS and CONTROL see that output and the enable register only through a two-stage
+synchronizer on ``clk_core``, so no core register takes the asynchronous clear as data.
 
 Pads
 ----
@@ -467,7 +478,8 @@ Scan
 Eight chains at the top run on ``clk_core`` in ``shift``, with ``scan_in[7:0]`` on ``vec_data[7:0]`` and
 ``scan_out[7:0]`` on ``pix_data[7:0]``. ``sort_network`` has four chains of its own, declared in its RTL, each joined
 into one top chain, so that all eight stay within 10% of their mean. Scan flops are ``sg13g2_sdfrbp_1`` and clock
-gates ``sg13g2_slgcp_1`` with ``scan_en`` on their test input. A lockup latch sits where a chain passes between
+gates ``sg13g2_slgcp_1`` with ``scan_en`` on their test input. The SPI port's arm flip-flop is the one flip-flop off
+the chains (see Modes and resets). Its faults are seen only through the SPI port in functional mode. A lockup latch sits where a chain passes between
 clock branches of different domains, and no chain ends on a synchronizer's first stage. Each scan input reaches
 its chain through an AND gate with ``scan_en``. In the functional mode the gate holds the chain's first register and
 the partition's scan input at 0, so that ``vec_data`` drives no scan path there, and the hold delay that the shift
