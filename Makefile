@@ -161,7 +161,7 @@ test-own-checks:
 # step runs, and the target fails if any of them failed. Utilization reads the placed databases, because starting
 # utilization is defined at placement and the final ones also hold the tree, repair buffers and fill.
 OWN_CHECKS = scan-flush-sort_network scan-flush-placid_rip four-state-final clock-report flat-timing \
-  scan-chain-check-sort_network scan-chain-check-placid_rip reset-crossings-final
+  scan-chain-check-sort_network scan-chain-check-placid_rip reset-crossings-final spi-arm-margin
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -161,7 +161,11 @@ ECO_OWN_BUILD = $(BUILD_DIR)/own_checks/placid_rip_eco
 ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/placid_rip_eco
 ECO_PARTITION_SIGNOFF_DIR = $(BUILD_DIR)/signoff/sort_network
 ECO_OWN_CHECKS = eco-scan-flush eco-four-state eco-clock-report eco-flat-timing eco-utilization eco-touch \
-  eco-scan-chain-check eco-reset-crossings
+  eco-scan-chain-check eco-reset-crossings eco-spi-arm-margin
+
+eco-spi-arm-margin:
+	@$(MAKE) --no-print-directory spi-arm-margin SPI_ARM_MARGIN_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
+	  SPI_ARM_MARGIN_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics
 
 eco-reset-crossings:
 	@$(MAKE) --no-print-directory reset-crossings RESET_CROSSINGS_NETLIST=$(ECO_LEVEL_DIR)/final.v

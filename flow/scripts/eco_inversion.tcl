@@ -114,13 +114,14 @@ set input_nets {
 set top_outputs {lb_write_image polarity_read}
 
 # Line-reader pins that take the inverted word: in the logic before each lb_wdata register, the pin nearest
-# the register on the span fill's word bit or on a buffer of it. A repair buffer of the bit may also feed the
-# span fill's own logic, so its input must keep the plain word.
+# the register on the span fill's word bit or on a buffer or hold delay cell of it. A repair buffer of the bit
+# may also feed the span fill's own logic, and a hold cell a scan link, so its input must keep the plain word.
 proc buffered_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
       foreach output [signal_iterms $inst OUTPUT] {
         if {[$output getNet] ne "NULL"} {
           lappend found {*}[buffered_nets [$output getNet]]

@@ -21,6 +21,7 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+check_kept_cells
 write_db $stage_output
 
 # Netlist without fill, diodes, bond pads and other physical cells, and the DEF for the stream

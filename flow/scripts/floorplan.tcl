@@ -3,17 +3,24 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/util.tcl
 
-# Remove synthesis buffers, keeping the RTL's own, and spread the tie cells
+# Remove synthesis buffers, keeping the RTL's own, and spread the tie cells. The kept cells' output nets stay
+# dont_touch for the whole flow, since every later repair may remove buffers too, while their input pins stay free
+# for the buffering of the nets that drive them.
+set kept_cells {}
 foreach pattern [expr {[info exists ::env(KEEP_CELLS)] ? $::env(KEEP_CELLS) : {}}] {
   set kept [get_cells -quiet $pattern]
   if {[llength $kept] == 0} {
     error "KEEP_CELLS pattern $pattern matches no cell"
   }
-  set_dont_touch $kept
+  lappend kept_cells {*}$kept
+}
+if {[llength $kept_cells] > 0} {
+  set_dont_touch $kept_cells
 }
 remove_buffers
-foreach pattern [expr {[info exists ::env(KEEP_CELLS)] ? $::env(KEEP_CELLS) : {}}] {
-  unset_dont_touch [get_cells $pattern]
+foreach cell $kept_cells {
+  unset_dont_touch $cell
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   set tie_cell [get_lib_cells [lindex $tie 0]]

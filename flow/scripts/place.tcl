@@ -209,4 +209,5 @@ if {[info exists ::env(SPARE_DIODES_BESIDE)]} {
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 
+check_kept_cells
 write_db $stage_output

@@ -40,6 +40,18 @@ proc is_flop {master} {
   return [string match sg13g2_*df* [$master getName]]
 }
 
+# Stop where a repair has taken out one of the RTL's own cells that the flow keeps
+proc check_kept_cells {} {
+  if {![info exists ::env(KEEP_CELLS)]} {
+    return
+  }
+  foreach pattern $::env(KEEP_CELLS) {
+    if {[llength [get_cells -quiet $pattern]] == 0} {
+      error "no cell left of KEEP_CELLS pattern $pattern"
+    }
+  }
+}
+
 # A flip-flop that the RTL keeps off the scan chains, whose own scan input is tied off
 proc off_chain {inst} {
   if {![info exists ::env(SCAN_OFF_CHAIN)]} {
