@@ -402,8 +402,8 @@ while {[llength $pending] > 0} {
   }
 }
 set enable_reach [um_to_dbu $::env(ECO_SCAN_ENABLE_REACH)]
-set enable_buffers {}
-foreach flop $new_flops {
+proc nearest_enable_net {inst reach} {
+  global enable_nets fanout_limit
   set best ""
   foreach net $enable_nets {
     set loads [input_loads $net]
@@ -411,20 +411,68 @@ foreach flop $new_flops {
       continue
     }
     foreach iterm $loads {
-      set cost [distance [$iterm getInst] $flop]
-      if {$cost <= $enable_reach && ($best eq "" || $cost < [lindex $best 0])} {
+      set cost [distance [$iterm getInst] $inst]
+      if {$cost <= $reach && ($best eq "" || $cost < [lindex $best 0])} {
         set best [list $cost $net]
       }
     }
   }
-  if {$best eq ""} {
-    error "no scan enable net with room within $::env(ECO_SCAN_ENABLE_REACH) um of [$flop getName]"
-  }
-  set tie [[$flop findITerm SCE] getNet]
-  reconnect [$flop findITerm SCE] [lindex $best 1]
+  return $best
+}
+proc join_enable {iterm best} {
+  global touched
+  set tie [$iterm getNet]
+  reconnect $iterm [lindex $best 1]
   dict set touched [$tie getName] $tie
-  note [format "scan enable: %s joins %s (%d loads now), %.1f um away" [$flop getName] [[lindex $best 1] getName] \
-    [llength [input_loads [lindex $best 1]]] [dbu_to_um [lindex $best 0]]]
+  note [format "scan enable: %s joins %s (%d loads now), %.1f um away" [[$iterm getInst] getName] \
+    [[lindex $best 1] getName] [llength [input_loads [lindex $best 1]]] [dbu_to_um [lindex $best 0]]]
+}
+set waiting {}
+foreach flop $new_flops {
+  set best [nearest_enable_net $flop $enable_reach]
+  if {$best eq ""} {
+    lappend waiting $flop
+  } else {
+    join_enable [$flop findITerm SCE] $best
+  }
+}
+
+# Flip-flops with no enable net with room in reach share a new branch: a spare XOR2 whose other input stays on its
+# low tie, nearest to them, on the nearest enable net with room
+set spares_used 0
+if {[llength $waiting] > 0} {
+  if {[llength $waiting] > $fanout_limit} {
+    error "[llength $waiting] flip-flops have no scan enable net with room within $::env(ECO_SCAN_ENABLE_REACH) um"
+  }
+  set branch ""
+  foreach gate [expr {[dict exists $spares sg13g2_xor2_1] ? [dict get $spares sg13g2_xor2_1] : {}}] {
+    set cost [tcl::mathop::+ {*}[lmap flop $waiting {distance $gate $flop}]]
+    if {$branch eq "" || $cost < [lindex $branch 0]} {
+      set branch [list $cost $gate]
+    }
+  }
+  if {$branch eq ""} {
+    error "no spare XOR2 left for a scan enable branch of [llength $waiting] flip-flops"
+  }
+  set gate [lindex $branch 1]
+  set best [nearest_enable_net $gate [expr {4 * $enable_reach}]]
+  if {$best eq ""} {
+    error "no scan enable net with room within [expr {4 * $::env(ECO_SCAN_ENABLE_REACH)}] um of [$gate getName]"
+  }
+  $gate setDoNotTouch 0
+  join_enable [$gate findITerm A] $best
+  set branch_net [odb::dbNet_create $block "eco_scan_enable_branch"]
+  [$gate findITerm X] connect $branch_net
+  dict set touched [$branch_net getName] $branch_net
+  foreach flop $waiting {
+    set tie [[$flop findITerm SCE] getNet]
+    reconnect [$flop findITerm SCE] $branch_net
+    dict set touched [$tie getName] $tie
+  }
+  incr spares_used
+  note [format "scan enable: %s drives %s from %s, %.1f um from them on average" [$gate getName] \
+    [join [lmap flop $waiting {$flop getName}] ", "] [[lindex $best 1] getName] \
+    [dbu_to_um [expr {[lindex $branch 0] / [llength $waiting]}]]]
 }
 estimate_parasitics -placement
 
@@ -455,7 +503,7 @@ dict for {name net} $touched {
   }
 }
 note "nets changed: [dict size $touched], routes taken off: $ripped"
-note "spare cells used: 0, new cells: 0"
+note "spare cells used: $spares_used, new cells: 0"
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
