@@ -41,13 +41,13 @@ model:
 check-model:
 	python3 model/placid_rip_model.py --check
 
-# Sign-off of function: lock, design, bench and mutants
+# Sign-off of function: lock, design, bench, coverage and mutants
 function-sort_network:
-	signoff run signoff/sort_network.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	signoff run signoff/sort_network.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/sort_network.function
 
 function-placid_rip:
-	signoff run signoff/placid_rip.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/placid_rip.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_DIR)/signoff/placid_rip.function
 
 function: function-sort_network function-placid_rip

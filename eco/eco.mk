@@ -147,8 +147,8 @@ test-eco-touch:
 ECO_SIGNOFF_VARS = -D eco=$(ECO_WORK) -D build=$(ECO_LEVEL_DIR) -D start=$(ECO_START) -D partition=$(BUILD_DIR)/sort_network
 
 function-placid_rip_eco: $(ECO_WORK)/placid_rip_eco.json $(ECO_WORK)/tb.stamp
-	signoff run signoff/placid_rip_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench $(ECO_SIGNOFF_VARS) \
-	  --out $(BUILD_DIR)/signoff/placid_rip_eco.function
+	signoff run signoff/placid_rip_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  $(ECO_SIGNOFF_VARS) --out $(BUILD_DIR)/signoff/placid_rip_eco.function
 
 # CI does not route the top, so the constraints are held to the synthesized netlist of the changed RTL
 early-placid_rip_eco: $(ECO_LEVEL_DIR)/synth.v $(ECO_WORK)/placid_rip_eco.json
