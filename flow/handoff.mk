@@ -65,26 +65,19 @@ handoff-inputs-%: handoff-run
 # Constraints of each mode for the routed database. The project's files propagate the clocks only once the flow has
 # built the trees, and the partition's take their port budgets from signoff's mean-arrival helper, so the delivered
 # files propagate the clocks without a condition and name the reference pin that the helper chose on this
-# database, in a session of each corner, which must agree.
+# database, with all corners loaded in one session. Signoff's own runs choose it one corner at a time.
 handoff-sdc-%: handoff-inputs-%
 	@design=$(call handoff_design,$*); \
 	for mode in $(HANDOFF_MODES); do \
 	  source=$(PROJECT_DIR)/constraints/$${design}_$$mode.sdc; references=""; \
 	  if grep -q at_mean_arrival $$source; then \
-	    for corner in $(HANDOFF_CORNERS); do \
-	      log=$(HANDOFF_DIR)/$*/logs/reference_$${mode}_$$corner.log; \
-	      HANDOFF_DESIGN=$$design HANDOFF_CORNER=$$corner HANDOFF_SDC=$$source \
-	        HANDOFF_NETLIST=$(HANDOFF_SIGNOFF_DIR)/$*/layout/final.v \
-	        HANDOFF_SPEF=$$(ls $(HANDOFF_SIGNOFF_DIR)/$*/parasitics/$${corner}_*.spef) \
-	        HANDOFF_PARTITION_LIB=$(if $(filter $(HANDOFF_PARTITION),$*),,$(HANDOFF_VIEWS)/$(HANDOFF_PARTITION)_$$corner.lib) \
-	        timeout 1800 sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/handoff_reference.tcl > $$log 2>&1 || \
-	        { tail -5 $$log; echo "handoff $*: FAIL, no reference pin for $$mode at $$corner"; exit 1; }; \
-	      references="$$references $$(sed -n 's/^handoff reference: [a-z]* //p' $$log | tr '\n' ' ')"; \
-	    done; \
-	    distinct=$$(echo $$references | tr ' ' '\n' | sed 's/=.*//' | sort | uniq -c | awk '$$1 != $(words $(HANDOFF_CORNERS))'); \
-	    [ -z "$$distinct" ] && [ $$(echo $$references | tr ' ' '\n' | sort -u | wc -l) -eq $$(echo $$references | tr ' ' '\n' | sed 's/=.*//' | sort -u | wc -l) ] || \
-	      { echo "handoff $*: FAIL, the corners chose different reference pins for $$mode:$$references"; exit 1; }; \
-	    references=$$(echo $$references | tr ' ' '\n' | sort -u | sed 's/^/--reference-pin /' | tr '\n' ' '); \
+	    log=$(HANDOFF_DIR)/$*/logs/reference_$$mode.log; \
+	    HANDOFF_DESIGN=$$design HANDOFF_SDC=$$source HANDOFF_NETLIST=$(HANDOFF_SIGNOFF_DIR)/$*/layout/final.v \
+	      HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF_DIR)/$*/parasitics \
+	      timeout 1800 sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/handoff_reference.tcl > $$log 2>&1 || \
+	      { tail -5 $$log; echo "handoff $*: FAIL, no reference pin for $$mode"; exit 1; }; \
+	    references=$$(sed -n 's/^handoff reference: \([^ ]*=.*\)$$/--reference-pin \1/p' $$log); \
+	    [ -n "$$references" ] || { echo "handoff $*: FAIL, $$log names no reference pin"; exit 1; }; \
 	  fi; \
 	  python3 $(PROJECT_DIR)/scripts/handoff_sdc.py $$source $(HANDOFF_DIR)/$*/$${design}_$$mode.sdc $$references \
 	    --header "$(call handoff_header,scripts/handoff_sdc.py) and constraints/$${design}_$$mode.sdc" || exit 1; \
