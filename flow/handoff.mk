@@ -111,10 +111,10 @@ handoff-ir-%: handoff-inputs-%
 	  python3 $(PROJECT_DIR)/scripts/handoff_ir.py $* $(HANDOFF_SIGNOFF_DIR)/$* $(BUILD_DIR)/$*/final.odb \
 	  $(HANDOFF_DIR)/$*/ir.rpt --header "$(call handoff_header,scripts/handoff_ir.py)")
 
-# Timing by mode and corner, from the delivered files alone
-handoff-timing-%: handoff-sdc-%
+# Timing by mode and corner, from the delivered netlist, parasitics and constraints alone
+handoff-timing-%: handoff-sdc-% handoff-layout-%
 	@HANDOFF_HEADER="$(call handoff_header,scripts/handoff_timing.tcl)" \
-	  HANDOFF_JOBS=$(HANDOFF_JOBS) HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/$* \
+	  HANDOFF_JOBS=$(HANDOFF_JOBS) HANDOFF_CONSTRAINTS=$(HANDOFF_DIR)/$* HANDOFF_TIMING_NETLIST=$(HANDOFF_DIR)/$*/final.v \
 	  $(PROJECT_DIR)/scripts/handoff_timing.sh $* $(call handoff_design,$*) $(HANDOFF_SIGNOFF_DIR)/$* \
 	  $(HANDOFF_DIR)/$* $(if $(filter $(HANDOFF_PARTITION),$*),,$(HANDOFF_VIEWS))
 

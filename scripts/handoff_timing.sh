@@ -10,6 +10,7 @@ signoff=$3
 out=$4
 views=${5:-}
 constraints=${HANDOFF_CONSTRAINTS:-$root/constraints}
+netlist=${HANDOFF_TIMING_NETLIST:-$signoff/layout/final.v}
 jobs=${HANDOFF_JOBS:-4}
 modes=(func shift)
 corners=(slow typ fast)
@@ -24,7 +25,7 @@ finish() {
 command -v sta > /dev/null || finish "FAIL, sta is not installed" 1
 [ -n "${HANDOFF_HEADER:-}" ] || finish "FAIL, no HANDOFF_HEADER for the reports" 1
 missing=()
-[ -f "$signoff/layout/final.v" ] || missing+=("$signoff/layout/final.v")
+[ -f "$netlist" ] || missing+=("$netlist")
 for mode in "${modes[@]}"; do
   [ -f "$constraints/${design}_$mode.sdc" ] || missing+=("$constraints/${design}_$mode.sdc")
 done
@@ -52,7 +53,7 @@ run_one() {
   local mode=$1 corner=$2 log=$out/logs/timing_$1_$2.log
   rm -f "$out/timing_${mode}_$corner.rpt"
   HANDOFF_LEVEL=$level HANDOFF_DESIGN=$design HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
-    HANDOFF_NETLIST=$signoff/layout/final.v HANDOFF_SPEF=${spef[$corner]} \
+    HANDOFF_NETLIST=$netlist HANDOFF_SPEF=${spef[$corner]} \
     HANDOFF_SDC=$constraints/${design}_$mode.sdc \
     HANDOFF_PARTITION_LIB=${views:+$views/sort_network_$corner.lib} \
     HANDOFF_REPORT=$out/timing_${mode}_$corner.rpt \
