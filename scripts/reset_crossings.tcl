@@ -56,6 +56,10 @@ set exceptions {
 # Scan data pins and their selects, left out where the select is held at 0
 set scan_pins {SCD SCE}
 
+# Lockup latches that the scan stitching adds between clock domains. They take scan data only, and in the
+# functional mode their output reaches scan data pins alone, so they are left out like those pins.
+set lockup_latches {scan_lockup_*}
+
 foreach name {FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)]} {
     finish FAIL "$name is not set"
@@ -288,6 +292,16 @@ foreach {launch launch_sources pins} $launches {
     set pin_name [get_property $pin lib_pin_name]
     if {[dict exists $scan_pins $pin_name]
         && [sta::pin_sim_logic_value [get_pins $capture/[dict get $scan_pins $pin_name]]] eq "0"} {
+      incr scan_links
+      continue
+    }
+    set lockup 0
+    foreach pattern $lockup_latches {
+      if {[string match $pattern $capture]} {
+        set lockup 1
+      }
+    }
+    if {$lockup} {
       incr scan_links
       continue
     }
