@@ -83,9 +83,11 @@ handoff-sdc-%: handoff-inputs-%
 	    --header "$(call handoff_header,scripts/handoff_sdc.py) and constraints/$${design}_$$mode.sdc" || exit 1; \
 	done
 
-# Copy layout, netlist, parasitics
+# Copy layout, netlist, parasitics. The netlist is signoff's export of the final database, which holds the antenna
+# diodes that the flow's own final.v leaves out, so that it matches the parasitics extracted from it.
 handoff-layout-%: handoff-inputs-%
-	cp $(BUILD_DIR)/$*/final.gds $(BUILD_DIR)/$*/final.v $(BUILD_DIR)/$*/final.def $(HANDOFF_DIR)/$*/
+	cp $(BUILD_DIR)/$*/final.gds $(BUILD_DIR)/$*/final.def $(HANDOFF_DIR)/$*/
+	cp $(HANDOFF_SIGNOFF_DIR)/$*/layout/final.v $(HANDOFF_DIR)/$*/final.v
 	cp $(foreach c,$(HANDOFF_CORNERS),$(call handoff_spef,$*,$(c))) $(HANDOFF_DIR)/$*/
 
 # Abstract and timing views
