@@ -4,17 +4,17 @@ Integration notes
 placid-rip is a 59-pad chip in IHP SG13G2 for a 100-lead QFP. Its top, ``placid_rip``, holds the pad ring, the
 logic, ten SRAMs and one hardened partition, ``sort_network``. Two chip databases are delivered with the same pads
 and outline: ``placid_rip``, the signed-off chip, and ``placid_rip_eco``, the same layout with the per-beam image
-inversion added as an ECO. Both pass signoff in release 1.2 (runs/026). These notes are for the chip integration,
+inversion added as an ECO. Both pass signoff in release 1.4 (runs/030). These notes are for the chip integration,
 the board and the software that bring placid-rip into an imager. The behaviour at the pins is in the interface
 document, and the plan is in the specification.
 
 Die and pad ring
 ----------------
 
-The die is 2,648 x 2,648 um (7.012 mm2) with a core of 1,947.84 x 1,946.70 um (runs/024). The GDS of each chip
+The die is 2,648 x 2,648 um (7.012 mm2) with a core of 1,947.84 x 1,946.70 um (runs/030). The GDS of each chip
 database contains the kit's seal ring round the die and its fill in the design's top cell: the kit's metal fill,
 then the project's own metal fill in the windows that the kit's fill leaves under density, then Activ and GatPoly
-fill. DRC and LVS are clean on both chip databases (runs/024).
+fill. DRC and LVS are clean on both chip databases (runs/030).
 
 The pad cells are 80 um wide and 180 um deep. A 70 x 70 um bond pad sits outside each pad cell, with its centre
 105 um from the die edge. Corners are ``sg13g2_Corner`` cells, and the gaps between pads are closed with the
@@ -71,14 +71,14 @@ Setup is signed off at the slow corner, hold at the slow and fast corners, and p
 corner. The pad Liberty views are ``sg13g2_io_slow_1p08V_3p0V_125C``, ``sg13g2_io_typ_1p2V_3p3V_25C`` and
 ``sg13g2_io_fast_1p32V_3p6V_m40C``.
 
-Static IR drop on the signed-off top is 0.401% (4.8 mV) on VDD and 0.428% (5.1 mV) on VSS, against 2.0%, and
-0.034% inside the partition on each rail, against 1.0% (runs/024).
+Static IR drop on the signed-off top is 0.274% (3.3 mV) on VDD and 0.296% (3.6 mV) on VSS, against 2.0%, and
+0.034% inside the partition on each rail, against 1.0% (runs/030).
 
 Power
 ~~~~~
 
-The chip draws 33.09 mW at the typical corner on the workload of the top-level testbench (all four beams at 256
-crossings a line over several facets), with the partition's own 1.47 mW (signoff power, runs/029). The table
+The chip draws 32.95 mW at the typical corner on the workload of the top-level testbench (all four beams at 256
+crossings a line over several facets), with the partition's own 1.47 mW (signoff power, runs/030). The table
 divides it by class. It groups signoff's instance power table with ``scripts/power_classes.py``, which traces each
 clock's tree from its pad (``make power-classes``).
 
@@ -90,16 +90,16 @@ clock's tree from its pad (``make power-classes``).
      - instances
      - mW
    * - ``clk_core`` tree buffers that the workload clocks
-     - 799
-     - 6.16
+     - 808
+     - 6.09
    * - ``clk_core`` tree buffers below the register file's clock gates
      - 192
      - 0.00
    * - ``pix_clk``, ``vec_strobe`` and ``spi_sclk`` tree buffers
-     - 104, 42, 11
-     - 0.91, 0.13, 0.00
+     - 100, 38, 11
+     - 0.84, 0.14, 0.00
    * - flip-flops and latches
-     - 3,458
+     - 3,463
      - 9.93
    * - pads, with bond pads, corners and pad fillers
      - 267
@@ -108,14 +108,14 @@ clock's tree from its pad (``make power-classes``).
      - 10
      - 5.28
    * - other logic, hold and wire buffers, clock gates, fill cells
-     - 136,598
-     - 1.58
+     - 136,571
+     - 1.57
    * - ``sort_network``, its own run
      - 30,489
      - 1.47
    * - total
      - 
-     - 33.09
+     - 32.95
 
 The tree buffers below the register file's 64 clock gates draw nothing on the workload, because the register file
 is written only before the facets start. A write during exposure clocks one gate's subtree for one cycle.
@@ -209,7 +209,7 @@ constraints bound the crossings between clocks and the asynchronous inputs by a 
 check no hold on them.
 
 The port budgets are set at the pins in the functional constraints. The worst slack of each is taken from the
-hand-off timing reports of runs/024, over the slow, typical and fast corners.
+hand-off timing reports of runs/030, over the slow, typical and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -218,65 +218,61 @@ hand-off timing reports of runs/024, over the slow, typical and fast corners.
    * - interface
      - ports
      - budget
-     - worst slack (runs/024)
+     - worst slack
    * - vector input
      - ``vec_data[15:0]``, ``vec_valid``
      - 4.5 ns max, 1.0 ns min input delay after each ``vec_strobe`` edge
-     - setup 0.650 ns (``vec_data[5]``, slow), hold 0.547 ns (``vec_data[1]``, slow)
+     - setup 0.557 ns (``vec_data[5]``, slow), hold 0.561 ns (``vec_data[1]``, slow)
    * - vector ready
      - ``vec_ready``
      - 8.0 ns max, 0 ns min output delay to ``vec_strobe``
-     - setup 5.259 ns (slow), hold 1.961 ns (fast)
+     - setup 5.143 ns (slow), hold 1.991 ns (fast)
    * - pixel output
      - ``pix_data[7:0]``, ``pix_line_valid``
      - 4.0 ns max, -1.0 ns min output delay to ``pix_clk_out``
-     - setup 0.561 ns (``pix_data[0]``, slow), hold 0.148 ns (``pix_data[1]`` and ``pix_data[6]``, fast)
+     - setup 0.501 ns (``pix_data[0]``, slow), hold 0.188 ns (``pix_data[4]``, fast)
    * - SPI input
      - ``spi_mosi``
      - 40 ns max, 0 ns min input delay to ``spi_sclk``
-     - setup 54.935 ns (slow), hold 1.046 ns (fast)
+     - setup 54.712 ns (slow), hold 1.142 ns (fast)
    * - SPI output
      - ``spi_miso``
      - 45 ns max, 0 ns min output delay to ``spi_sclk``
-     - setup 47.364 ns (slow), hold 2.277 ns (fast)
+     - setup 47.539 ns (slow), hold 2.225 ns (fast)
    * - asynchronous
      - ``rst_n``, ``sos``, ``index``, ``interlock``, ``spi_cs_n``, ``irq``, ``laser_en``
      - 8.0 ns max delay from or to the pad, and 8.0 ns from ``interlock`` to ``laser_en``
-     - 1.436 ns (``interlock`` to ``laser_en``, slow)
+     - 1.409 ns (``interlock`` to ``laser_en``, slow)
 
 The ``spi_miso`` slack is large because the chip launches each bit one ``spi_sclk`` period before the edge at
 which you sample it.
 
 The tree of ``clk_core`` must reach the registers and SRAM clock pins of both levels within 3.5 ns of the pad, with
 a skew of at most 0.6 ns, at each corner. The project's clock report measures it on the extracted netlists of
-both levels.
+both levels (runs/030).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - corner
      - insertion
      - skew
-     - run
    * - slow
-     - 2.964 ns
-     - 0.322 ns
-     - runs/024
+     - 3.169 ns
+     - 0.442 ns
    * - typical
-     - 1.887 ns
-     - 0.207 ns
-     - runs/024
+     - 2.008 ns
+     - 0.282 ns
    * - fast
-     - 1.302 ns
-     - 0.160 ns
-     - runs/024
+     - 1.351 ns
+     - 0.192 ns
 
 The partition
 -------------
 
 ``sort_network`` is a block of 612.96 x 619.92 um, placed unrotated with its lower left corner at (1,017.12,
-1,023.36) um, near the centre of the core (runs/024). Its inputs (``clk_core``, ``rst_n``, ``in_valid``,
+1,023.36) um, near the centre of the core (runs/030). Its inputs (``clk_core``, ``rst_n``, ``in_valid``,
 ``in_last``, ``in_record``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``) are on Metal3 on its west edge, and its
 outputs (``out_valid``, ``out_run_last``, ``out_line_last``, ``out_record``, ``scan_out[3:0]``) on Metal4 on its
 south edge. Its supply pins are its TopMetal1 straps, which the top joins from TopMetal2. The abstract blocks
@@ -302,34 +298,30 @@ Metal1 to TopMetal1 over the whole outline, so the top routes only its TopMetal2
      - the routed database
    * - netlist
      - ``final.v``
-     - the routed database
+     - signoff's export of the routed database, which holds the antenna diodes, so it matches the SPEF
    * - SPEF
      - one file per corner
      - signoff's extraction, as signoff timed it
 
 The Liberty views state the partition's clock tree latency from its ``clk_core`` pin to its registers, with
-the source latency set to zero.
+the source latency set to zero (runs/030).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 34 33 33
 
    * - corner
      - shortest
      - longest
-     - run
    * - slow
      - 1.071 ns
      - 1.291 ns
-     - runs/024
    * - typical
      - 0.695 ns
      - 0.834 ns
-     - runs/024
    * - fast
      - 0.481 ns
      - 0.590 ns
-     - runs/024
 
 The top's clock tree stage reads the slow figures and puts delay buffers ahead of the partition's clock pin, until
 the middle of the partition's register arrivals (the arrival at the pin plus the latency in the view) reaches the
@@ -339,8 +331,8 @@ high on Metal3, so that the top's double-width trunk wire (0.4 um) lands inside 
 
 The three Liberty views are timed on the flow's single extraction of the routed partition, made with the kit's
 rules, so they differ only in cell delays. The top's signoff times the partition through these views. Both levels
-are also timed flat with signoff's parasitics of each corner, which gave setup +0.381 ns and hold +0.0705 ns
-(runs/024).
+are also timed flat with signoff's parasitics of each corner, which gave setup +0.177 ns and hold +0.061 ns
+(runs/030).
 
 Start-up
 --------
@@ -408,7 +400,7 @@ Scan test
 Both chip databases have eight chains on ``clk_core``, with scan data in on ``vec_data[7:0]`` and out on
 ``pix_data[7:0]`` (chain i from ``vec_data[i]`` to ``pix_data[i]``). The partition's four chains each form part of
 chains 0 to 3. Every domain runs on ``clk_core`` through its test clock mux while ``test_mode`` is high, and
-``laser_en`` stays low. The chain lengths in shift clocks are these (runs/026):
+``laser_en`` stays low. The chain lengths in shift clocks are these (runs/030):
 
 .. list-table::
    :header-rows: 1
@@ -417,15 +409,15 @@ chains 0 to 3. Every domain runs on ``clk_core`` through its test clock mux whil
    * - database
      - shift clocks of chains 0 to 7
    * - ``placid_rip``
-     - 620, 620, 621, 620, 620, 621, 620, 620
+     - 620, 621, 621, 621, 621, 621, 621, 620
    * - ``placid_rip_eco``
-     - 620, 620, 621, 620, 628, 621, 620, 620
+     - 620, 621, 621, 624, 626, 621, 621, 620
    * - ``sort_network`` (its own chains 0 to 3)
      - 380, 381, 380, 381
 
 In ``placid_rip_eco`` the late change's eight flip-flops (the four POLARITY bits and their copy per facet) are on
-chain 4, each between two registers that were neighbours on the signed-off top's chain, so chain 4 is eight shift
-clocks longer there.
+chains 3 and 4, each between two registers that were neighbours on the signed-off top's chain, so chain 3 is three
+and chain 4 five shift clocks longer there.
 
 Apply the test as follows:
 
@@ -468,9 +460,9 @@ last one is shifted out.
 The shift constraints time the scan ports against ``clk_core`` at 40 ns with 10 ns input and output delays, at
 every corner. They set no case analysis on ``scan_en``, so both inputs of each scan flip-flop's multiplexer are
 timed, and the capture paths (D pins, with ``test_mode`` high and every domain on ``clk_core``) are timed in the
-shift mode at 40 ns. For example, the hold of ``u_line_reader/read_word[11]`` to the D pin of
-``u_line_reader/read_word[12]`` is +0.088 ns at the fast corner in handoff/placid_rip/timing_shift_fast.rpt
-(runs/026). A capture cycle therefore needs no mode of its own. Two kinds of capture path are not timed there, as in
+shift mode at 40 ns. For example, the hold of ``u_spi_regs/u_registers/read_ack_toggle`` to the D pin of
+``u_spi_regs/u_port/u_ack_sync/stage1`` is +0.061 ns at the fast corner in handoff/placid_rip/timing_shift_fast.rpt
+(runs/030). A capture cycle therefore needs no mode of its own. Two kinds of capture path are not timed there, as in
 the functional mode. The first stages of the ``sos`` and ``index`` synchronizers take asynchronous inputs, which are
 bounded by an 8 ns maximum delay with no hold check, and ``pix_clk_out`` is a forwarded clock. These are the only
 unconstrained endpoints that OpenSTA's ``check_setup`` lists in the shift mode on the signed-off top's netlist.
@@ -531,7 +523,7 @@ k = 0 to L-1, and stop the clock low after the falling edge of period L. A cell 
 holds b[L-S] XOR INV. To unload it, keep shifting: the scan-out port shows b[k] XOR V before rising edge L+1+k.
 
 At both chip databases chain 7 holds 621 flip-flops and 4 lockup latches in 620 shift clocks, because the
-falling-edge register ``u_vector_rx/high_half[1]`` shares a slot with the flip-flop before it. No chain is
+falling-edge register ``u_vector_rx/high_half[0]`` shares a slot with the flip-flop before it. No chain is
 inverted.
 
 ``make own-checks`` and ``make eco-own-checks`` check each chain file against a simulation of the final netlists
@@ -563,7 +555,8 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
      - timing model written from the final database on signoff's parasitics, one corner a session
      - the partition's views
    * - ``final.v``
-     - netlist of the final database
+     - netlist: signoff's export of the final database, which holds the antenna diodes, so it matches the delivered
+       SPEF
      - the same
    * - ``final.def``
      - the DEF that the GDS is streamed from
@@ -590,6 +583,11 @@ database (``placid_rip``, ``placid_rip_eco`` and ``sort_network``) it writes a f
      - worst static drop of each rail and where it lies, from signoff's analysis
      - the same
 
+The partition's SDC times its port budgets against one reference register, ``g_stage[4].block[196]``, the one
+nearest the mean clock arrival over all three corners, while signoff's own runs choose one at each corner. With it
+the partition's hand-off reports give signoff's setup of +1.397 ns at the slow corner and hold of +0.087 ns at the
+fast corner.
+
 Every pin list and report starts with a line that names its generator and the run, and these small text files are
 also copied into the repository's handoff/ folder, with the chain files. The target writes build/handoff/manifest.txt
 with the SHA-256 and size of each GDS, netlist, DEF, SPEF and chain file, and a date-free SHA-256 of each GDS and
@@ -597,12 +595,9 @@ SPEF, and the run record copies it. When you build the same commit again, the SH
 repeats, and so does the date-free SHA-256 of every GDS and SPEF, while their plain SHA-256 changes with the write
 date that both formats carry. The date-free hash of a GDS is taken with the date fields of its BGNLIB and BGNSTR
 records set to zero, and that of a SPEF without its ``*DATE`` line. runs/024 holds the manifest of release 1.1 and
-runs/026 that of release 1.2, and runs/029 that of release 1.3. A release run compares the netlist and DEF of
-``sort_network`` with the manifest of release 1.2, and the top's synthesized netlist and a DEF written from its
-placed database with the hashes that runs/027 took from a clean release 1.2 build (``make release-compare``), and
-fails on any difference. The top's final netlist is left out, since release 1.3 rebuilt its clock trees. Yosys
-writes the checkout's folder into the synthesized netlist's ``src`` attributes, so that netlist is compared with
-the folder in front of ``rtl/`` removed.
+runs/026 that of release 1.2, runs/029 that of release 1.3 and runs/030 that of release 1.4. A release run compares the netlist and DEF of
+``sort_network`` with the manifest of release 1.2 (``make release-compare``) and fails on any difference. The top is
+not compared, since its SPI port and register file changed.
 
 Known limits
 ------------
@@ -615,14 +610,12 @@ Known limits
 * ``test_mode`` and ``scan_en`` must be tied low. A high ``test_mode`` switches the pixel, vector and SPI clocks
   to ``clk_core``, passes ``rst_n`` around the reset synchronizers and holds ``laser_en`` low. A high ``scan_en``
   makes the registers shift.
-* Power (33.09 mW on the workload) and clock slew (113 ps against 150 ps) are figures of the typical corner
-  only (runs/029).
-* The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/024).
-* ``placid_rip_eco`` was built on the signed-off top from 118 spare gates and flip-flops, and it adds no cell, so
-  the change is metal-only. Its eight flip-flops are on scan chain 4, and the stitching took no further spare
-  (runs/025). Its one antenna repair joined ``spare_127_sg13g2_antennanp``, one of the spare
-  cluster's diodes, to ``u_spi_regs/u_registers/address[0]``, 5.5 um from the spare NOR2 that the net feeds. It
-  touches 196 of the 138,594 placed instances (0.14%) with 0 router markers. It passes signoff with setup
-  +0.382 ns, hold +0.070 ns, IR drop of 0.400% on VDD and 0.428% on VSS, and 42.59 mW on the workload with two
-  beams inverted, and the own checks pass on it (runs/026). The other figures in these notes are the signed-off
-  top's.
+* Power (32.95 mW on the workload) and clock slew (110 ps against 150 ps) are figures of the typical corner
+  only (runs/030).
+* The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS (runs/030).
+* ``placid_rip_eco`` was built on the signed-off top from 119 spare gates and flip-flops, and it adds no cell, so
+  the change is metal-only. Its eight flip-flops are on scan chains 3 and 4, the stitching took no further spare,
+  and no net needed an antenna diode. It touches 197 of the 141,461 placed instances (0.14%) with 0 router
+  markers. It passes signoff with setup +0.182 ns, hold +0.050 ns, IR drop of 0.274% on VDD and 0.296% on VSS,
+  and 32.83 mW on the workload with two beams inverted (runs/030). The other figures in these notes are the
+  signed-off top's.

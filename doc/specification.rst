@@ -351,9 +351,9 @@ each outline are recorded in runs/.
    * - core
      - 1,947.84 x 1,946.70 um
    * - cells expected at placement
-     - 408,956 um2
+     - 408,931 um2
    * - placed utilization
-     - 52.99%
+     - 52.98%
    * - west channel
      - 120 um
    * - edge-bin, run-buffer channels
@@ -430,7 +430,7 @@ at its loads is at most 0.15 ns at the slow corner, or 0.11 ns for a buffer that
 since each stage above the leaves adds to the insertion delay of every sink below it. The sizing runs once on the
 placement estimate after the tree and again on the global routes, where wires detour round the SRAMs. Delay
 buffers that balance the taps, spines, partition and test clock inputs are ``sg13g2_buf_2``. The table gives the
-buffers of all clock trees by level and their power on the workload (signoff power of the record build, runs/028).
+buffers of all clock trees by level and their power on the workload (signoff power of the record build, runs/030).
 
 .. list-table::
    :header-rows: 1
@@ -445,25 +445,25 @@ buffers of all clock trees by level and their power on the workload (signoff pow
      - ``buf_16``
      - 1.05
    * - taps, tree levels, splits and reach buffers
-     - 233
-     - 132 ``buf_2``, 51 ``buf_4``, 50 ``buf_8``
-     - 2.07
+     - 267
+     - 184 ``buf_2``, 43 ``buf_4``, 40 ``buf_8``
+     - 2.01
    * - leaf buffers
-     - 604
-     - 566 ``buf_2``, 27 ``buf_4``, 9 ``buf_8``, and the ``spi_sclk`` pad's wire buffer and the strobe inverter
-     - 3.83
+     - 570
+     - 530 ``buf_2``, 32 ``buf_4``, 6 ``buf_8``, and the ``spi_sclk`` pad's wire buffer and the strobe inverter
+     - 3.75
    * - delay buffers
-     - 85
+     - 86
      - ``buf_2``
-     - 0.25
+     - 0.26
    * - below the register file's 64 clock gates
      - 192
-     - 68 ``buf_2``, 124 ``buf_4``
+     - 81 ``buf_2``, 110 ``buf_4``, 1 ``buf_8``
      - 0.00
 
-All clock trees together draw 7.19 mW on the workload at the typical corner (signoff power, runs/028), against
-16.70 mW in release 1.2, whose leaf and level buffers were all ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with 220
-dummy loads. The budget is 9.0 mW.
+All clock trees together draw 7.07 mW on the workload at the typical corner, against 16.70 mW in release 1.2,
+whose leaf and level buffers were all ``sg13g2_buf_8`` and ``sg13g2_buf_16`` with 220 dummy loads. The budget is
+9.0 mW.
 
 The partition's clock pin is 1.44 um deep and 0.84 um high on Metal3, so that the trunk's double-width wire
 (0.4 um) lands inside it and not on the obstruction that covers the partition. A sink that stands more than
@@ -484,8 +484,8 @@ clock branches of different domains, and no chain ends on a synchronizer's first
 its chain through an AND gate with ``scan_en``. In the functional mode the gate holds the chain's first register and
 the partition's scan input at 0, so that ``vec_data`` drives no scan path there, and the hold delay that the shift
 mode needs after the pad stays off the functional vector paths. The late change stitches its eight flip-flops into
-chain 4 of ``placid_rip_eco``, which then takes 628 shift clocks (see ECO). The hand-off describes every chain cell
-by cell in a chain file, and the integration notes give its layout and the test procedure.
+chains 3 and 4 of ``placid_rip_eco``, which then take 624 and 626 shift clocks (see ECO). The hand-off describes
+every chain cell by cell in a chain file, and the integration notes give its layout and the test procedure.
 
 Timing targets
 --------------
@@ -548,18 +548,18 @@ where no spare is that close does a new diode take the place of fill cells.
    :header-rows: 1
    :widths: 60 40
 
-   * - figure, ECO on the signed-off top (runs/026)
+   * - figure, ECO on the signed-off top (runs/030)
      - value
    * - spare instances used
-     - 119 (118 gates and flip-flops, 1 antenna diode)
+     - 119 (gates and flip-flops, no antenna diode)
    * - new logic cells
      - 0
    * - antenna diodes
-     - 1 spare taken of 28, 0 new
+     - 0 of 28 spares taken, 0 new
    * - flip-flops for the new registers, from spares
      - 8 of 12
    * - placed instances touched, scan stitching included
-     - 196 of 138,594 (0.14%, limit under 2%)
+     - 197 of 141,461 (0.14%, limit under 2%)
    * - router markers after the ECO
      - 0
 
@@ -571,23 +571,25 @@ into one chain within the 10% balance. The stage times each candidate link in th
 the placement estimate, prefers links in which neither hop has a capture clock later than its launch clock, and
 takes a link only where both hops keep 0.1 ns of hold, which covers the difference between the flow's extraction
 and signoff's. No link needs a lockup latch, since every register on these links is on ``clk_core``. Each new
-flip-flop's scan enable joins the nearest net of the scan enable's buffer tree that has room under the fanout
-limit of 8, so the stage takes no further spare and adds no cell.
+flip-flop's scan enable joins the nearest net of the scan enable's buffer tree within 60 um that has room under the
+fanout limit of 8. Flip-flops that find no such net share a new branch: the free spare XOR2 nearest them, with its
+other input left on its low tie, driven from the nearest enable net with room. The stage adds no cell. In the
+delivered database every new flip-flop found a net with room, so the stitching took no spare.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - scan figure of the late change (runs/026)
+   * - scan figure of the late change (runs/030)
      - value
-   * - flip-flops stitched, all into chain 4
-     - 8
-   * - chain 4, shift clocks
-     - 628 (620 on the signed-off top)
+   * - flip-flops stitched, into chains 3 and 4
+     - 8 (3 and 5)
+   * - chains 3 and 4, shift clocks
+     - 624 and 626 (621 each on the signed-off top)
    * - balance of the eight chains
-     - 620 to 628, 1.3% of the mean
+     - 620 to 626, 1.0% of the mean
    * - worst shift hold of a stitched hop, fast corner, flow's extraction
-     - +0.12 ns
+     - +0.150 ns
    * - cells added for scan enable or hold
      - 0
 

@@ -5,11 +5,12 @@ Each row is a run that decided something. Figures are at the slow corner (1.08 V
 0.3 ns setup uncertainty unless the record says otherwise. Placement timing uses ideal clocks and estimated wires;
 a dash means that the stage does not give the figure. Hold is the worst of the fast and slow corners.
 
-The RTL is frozen at commit 934b65a: every run from :doc:`005-routed-partition` on is built from it, and rtl/ has
-not changed since. Up to :doc:`011-top-fixed-eco` the die was 2,680 um, set by the north SRAM row, and the placed
+The RTL was frozen at commit 934b65a from :doc:`005-routed-partition` to :doc:`029-release-1.3`. Commit 18517e7
+changes the SPI port and the register file's interlock status for :doc:`030-release-1.4`; ``sort_network`` keeps
+its netlist. Up to :doc:`011-top-fixed-eco` the die was 2,680 um, set by the north SRAM row, and the placed
 top started at 50.98% utilization. From :doc:`012-replanned-top` on the die comes from 53% of the cells expected at
 placement: 2,641 um (6,974,881 um2), 53.02% at placement. From :doc:`020-both-levels-at-53` on the partition is
-sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement.
+sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement (52.98% in release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,13 @@ sized the same way, and the die is 2,648 um (7,011,904 um2), 52.99% at placement
      - 0
      - power 33.09 mW top, 32.97 mW ECO; partition's netlist and DEF and the top's synthesis and placement equal
        release 1.2's; ECO 195 of 141,482 instances touched (0.14%)
+   * - :doc:`030-release-1.4`
+     - 24ef069
+     - all three levels, record build and make signoff with signoff --release, own checks, hand-off (release 1.4)
+     - +0.177 top, +0.182 ECO
+     - 0
+     - +0.061 top, +0.050 ECO
+     - 0
+     - 0
+     - power 32.95 mW top, 32.83 mW ECO; SPI frames across rst_n and interlock status mended; partition's netlist
+       and DEF equal release 1.2's; ECO 197 of 141,461 instances touched (0.14%)
