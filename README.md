@@ -37,8 +37,11 @@ What changed from release 1.3 (whose figures stay in runs/029):
 - The delivered SDC files propagate the clocks without a condition and depend on no file of the flow, the
   delivered netlist is signoff's export of each database, and the hand-off reports are made from the delivered
   files alone.
-- The top is laid out again from its new synthesis with the flow of release 1.3. `sort_network` keeps release
-  1.2's netlist and DEF, which the release run checks.
+- The top is laid out again from its new synthesis with the flow of release 1.3, which now keeps the SPI port's
+  delay cells through every repair. `sort_network` keeps release 1.2's netlist and DEF, which the release run
+  checks. The late change's scripts run on the new top; they now pass a hold delay cell on a write-word bit and
+  can take a spare XOR2 for a scan-enable branch (commits 31c3e9a and 9fad1ed). No ECO script or patch is left
+  that the new layout does not run.
 
 ## Targets
 
