@@ -225,8 +225,7 @@ The hand-off manifest (build/handoff/manifest.txt):
     d2aeb6e5be2fdbf845c53a4c900b8f2bc5c86b8afb510c5b7d92eaedee71a9bf 12703916 sort_network/typ_1p20V_25C.spef fd7853a90b967e5dc3de61ac1a76a3c69d95cf5994cc23d8af1f8d8d660d2569
     66048d19ff5325ba66257c639410dad070f46cf0536bf21067390a7f5ee492af 77703 sort_network/scan_chains.txt -
 
-Not run in this record: CI (``bash .ci/run`` with an empty HOME) ran on a clean clone of cc8f35d and passed in
-2,777 s beside the record build's flow; the commits after it change the reset-crossing check (its cases and both
-synthesized netlists were run by hand), the hand-off scripts, records and documents. The hand-off and touch-count
+CI (``bash .ci/run`` with an empty HOME) passed on clean clones of cc8f35d in 2,777 s, beside the record build's
+flow, and of 8dab046 (this record's commit) in 2,626 s on an otherwise idle machine. The hand-off and touch-count
 scripts' bad-input cases still need a final database and are not in CI. The mutant draws left the survivors that
 runs/013 lists: 28 of 30 and 19 of 20 at the top and the late change, 27 of 30 and 17 of 20 in the partition.

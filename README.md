@@ -79,7 +79,7 @@ of the release run are those of the record build that it follows in the same cle
 | what the ECO may change | `[frozen]` | - | ports, pins, outline, placement, clock tree, logic and top-metal grid unchanged but the listed exceptions | pass, signoff frozen |
 | ECO cells | metal-only | - | 119 spare gates and flip-flops, no new cell; the scan stitching takes no spare | pass, ECO report |
 | what release 1.4 keeps | release 1.2's SHA-256 | partition's netlist and DEF equal (runs/026) | - | pass, `make release-compare` |
-| CI time | 20 minutes (aim) | 2,777 s (46 min) on commit cc8f35d, beside the record build's flow | - | miss, see Status |
+| CI time | 20 minutes (aim) | 2,626 s (44 min) on commit 8dab046, machine otherwise idle | - | miss, see Status |
 
 ## Documents
 
@@ -147,8 +147,8 @@ Closed:
 
 Open:
 
-- CI misses its 20-minute aim: `bash .ci/run` took 2,777 s on commit cc8f35d beside the record build's flow
-  (runs/030). With coverage at every level and mutants at the partition and the late change, each level's
+- CI misses its 20-minute aim: `bash .ci/run` took 2,626 s on commit 8dab046 on an otherwise idle machine, and
+  2,777 s on cc8f35d beside the record build's flow (runs/030). With coverage at every level and mutants at the partition and the late change, each level's
   function run builds the chip's testbench three times.
 - The release run's flow stages were built in the clean clone for the record build, and its `make signoff` ran on
   the release commit after a fast-forward that changed no file a stage reads (runs/030).
